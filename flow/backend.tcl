@@ -5,8 +5,13 @@ source flow/load.tcl
 # they are freed from the placement list, which bars every fractional drive.
 set repair_dont_use $place_dont_use
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set setup_margin_backend_ps 20
 set hold_margin_ps 10
+
+# Setup margins by stage. Routed wires cost paths 100 ps and more against the
+# placement estimates, so the tree stage repairs with a wide margin, and its
+# hold repair leaves alone any path with less setup slack than that.
+set setup_margin_ps_by_stage {cts 40 grt 10 eco 5}
+set hold_setup_margin_ps_by_stage {cts 80 grt 60 eco 20}
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L}
@@ -15,8 +20,15 @@ set balance_step_ps 20
 
 # Routing. Clock nets start on M4, above the cells' pin layers.
 set clock_route_layers M4-M7
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Fill of both flavours, since the filler must match the threshold implant
+# of the cells beside it
+set fill_cells {}
+foreach flavour {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # Both corners, the database and the functional constraints. The scan
 # enable is left free, so that the shift paths get hold repair too.
@@ -87,4 +99,33 @@ proc extract_corners {name} {
   write_spef $::out/$name.spef
   read_spef -corner ss $::out/$name.spef
   read_spef -corner ff $::out/$name.spef
+}
+
+# Hold endpoints that repair_timing leaves behind (RSZ-0064) get a delay
+# cell of their own in front of the endpoint pin, where the pin's setup
+# slack can pay for it. Returns the number of cells added.
+proc mend_hold {setup_reserve_ps} {
+  set block [ord::get_db_block]
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} continue
+      set short [expr {-[sta::time_sta_ui [$path_end slack]] + $::hold_margin_ps}]
+      if {[get_property $pin slack_max] < $setup_reserve_ps + $short} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      set cell [lindex $::hold_cells [expr {min(3, int($short / 20))}]]
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins $pin \
+        -buffer_name "hold_mend_$added" -net_name "hold_mend_net_$added" \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr count
+      incr added
+    }
+    puts "mend_hold: round $round, $count endpoints"
+    if {!$count} break
+  }
+  return $added
 }

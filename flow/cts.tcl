@@ -180,6 +180,7 @@ for {set round 1} {$round <= 4} {incr round} {
       -load_pins [get_pins -of_objects [get_cells $gate_name] -filter "name == CLK"] \
       -buffer_name "gate_balance_buffer_$inserted" -net_name "gate_balance_clock_$inserted" \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    [[$gate findITerm CLK] getNet] setSigType CLOCK
     incr inserted
     incr added
   }
@@ -227,8 +228,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing repair at both corners
-repair_timing -setup -setup_margin $setup_margin_backend_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage cts] -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage cts] -verbose
 detailed_placement
 check_placement -verbose
 
@@ -239,5 +240,19 @@ report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/cts_la
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded > $out/reports/cts_setup_ss.txt
 report_checks -path_delay min -scenes ff -group_path_count 5 > $out/reports/cts_hold_ff.txt
 report_stage cts
+
+# The tree stays where it is from here on. Later legalization of repair
+# buffers would otherwise shove clock buffers aside and undo the balance.
+set fixed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(BUF|ICG)} $master]} continue
+  set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "cts: $fixed clock buffers and gates fixed in place"
 
 write_db $out/cts.odb

@@ -11,6 +11,8 @@ global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt
 
 # Repair with global-route parasitics, and route what the repairs moved
 estimate_parasitics -global_routing
+report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/grt_latency_ss.txt
+report_clock_skew -hold -scenes ff > $out/reports/grt_skew.txt
 report_stage grt_before_repair
 repair_design
 global_route -start_incremental
@@ -18,8 +20,8 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_backend_ps -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -verbose
+repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt
