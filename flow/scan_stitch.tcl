@@ -124,9 +124,16 @@ dict for {clock chains} $chain_plan {
     if {$port eq "NULL"} {
       error "no port scan_out\[$chain\]"
     }
-    if {[$port getNet] ne "NULL"} {
-      lappend orphans [[$port getNet] getName]
+    set net [$port getNet]
+    if {$net ne "NULL"} {
       $port disconnect
+
+      # The old tie net may keep logic loads under the port's name, which
+      # the netlist would then write as a second driver of the port
+      if {[llength [$net getITerms]]} {
+        $net rename "scan_out_${chain}_old"
+      }
+      lappend orphans [$net getName]
     }
   }
 }
