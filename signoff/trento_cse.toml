@@ -7,6 +7,11 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# Power over the saturated phase of the workload run, whose window the bench prints
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # Modes
 [[mode]]
 name = "func"

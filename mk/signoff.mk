@@ -1,0 +1,42 @@
+# Sign-off of the routed design: the command itself, then the team's own
+# checks of what it does not judge. Every check runs, and the target fails
+# if any of them failed.
+
+SIGNOFF_OUT := build/signoff/trento_cse
+SIGNOFF_PARASITICS := $(SIGNOFF_OUT)/parasitics
+FINAL_NETLIST := $(FLOW)/final.v
+FINAL_ODB := $(FLOW)/final.odb
+SCAN_CHAINS := $(FLOW)/reports/scan_chains.txt
+CHECKS_OUT := build/checks
+OWN_CHECKS := scan-shift four-state-final check-cells check-clock-tree check-ir
+
+.PHONY: signoff signoff-command own-checks own-check-faults $(OWN_CHECKS) scan-shift-fault check-faults
+
+signoff: final
+	status=0; \
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+own-checks:
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
+
+# Scan shift through every chain of the final netlist
+scan-shift:
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out build/scan --threads 4
+
+scan-shift-fault:
+	python3 tests/scan_shift_fault.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) --out build/scan/fault \
+	  --build build/scan/build
+
+# No control output unknown after reset, on the RTL and the final netlist
+four-state-final:
+	$(MAKE) four-state FOUR_STATE_OUT=build/four_state_final FOUR_STATE_NETLISTS=$(FINAL_NETLIST)
