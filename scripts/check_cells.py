@@ -21,10 +21,10 @@ SLVT_SHARE_LIMIT = 0.25
 UTILIZATION = 0.53
 ASPECT = 1.3
 
-# The plan states neither tolerance. We hold the utilization to the flow's
-# own tolerance at the floorplan, one point, and the aspect to 1% of 1.3, as
-# the floorplan check does.
-UTILIZATION_TOLERANCE = 0.01
+# The 53% is a starting utilization, which the floorplan check holds on the
+# placed database. The tree, scan and repairs add cells after that, so the
+# routed figure is stated against it with no bar. The aspect is held to 1%
+# of 1.3, as the floorplan check does.
 ASPECT_TOLERANCE = 0.01
 
 FLAVOURS = {"L": "LVT", "SL": "SLVT"}
@@ -119,9 +119,9 @@ def check_utilization(block, areas):
     difference = measured - UTILIZATION
     detail = (f"{100 * measured:.2f} % without fill and decap ({placed:.1f} um2: cells {areas['cells']:.1f}, "
               f"taps {areas['taps']:.1f}, macros {areas['macros']:.1f}), {100 * filled / core_area:.2f} % with them, "
-              f"over a core of {core_area:.1f} um2; {100 * difference:+.2f} points against the plan's "
-              f"{100 * UTILIZATION:.0f} %, tolerance {100 * UTILIZATION_TOLERANCE:.0f} point")
-    return abs(difference) <= UTILIZATION_TOLERANCE, detail
+              f"over a core of {core_area:.1f} um2; {100 * difference:+.2f} points on the starting "
+              f"{100 * UTILIZATION:.0f} %, which is held at placement, so no bar here")
+    return None, detail
 
 
 def check_outline(block):
@@ -168,7 +168,9 @@ def main(arguments):
     pending = {} if ignore_pending else pending_rows()
     failed = 0
     for name, good, detail in results:
-        if good and name in pending:
+        if good is None:
+            print(f"INFO  {name}  {detail}")
+        elif good and name in pending:
             print(f"FAIL  {name}  passes, so its pending row must go: {detail}")
             failed += 1
         elif good:

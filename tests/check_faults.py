@@ -46,7 +46,7 @@ def load():
 db, block = load()
 odb.write_db(db, clean)
 
-# Half the cells swapped to SLVT, the die 20% wider, the core half as high
+# Half the cells swapped to SLVT and the die 20% wider
 db, block = load()
 swapped = 0
 for index, inst in enumerate(block.getInsts()):
@@ -56,11 +56,10 @@ for index, inst in enumerate(block.getInsts()):
     twin = db.findMaster(name[:-2] + "_SL")
     if twin is not None and inst.swapMaster(twin):
         swapped += 1
-die, core = block.getDieArea(), block.getCoreArea()
+die = block.getDieArea()
 block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMax() + die.dx() // 5, die.yMax()))
-block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMin() + core.dy() // 2))
 odb.write_db(db, cells)
-print(f"cells: {swapped} cells swapped to SLVT, die 20% wider, core half as high")
+print(f"cells: {swapped} cells swapped to SLVT, die 20% wider")
 
 # A pass-through register's clock pin moved behind six delay cells, and one
 # other register's clock pin left open
@@ -171,7 +170,7 @@ def main(arguments):
     cases = [
         # (name, clean command, faulty command, {item: expected verdict})
         ("check_cells", cells_check + [str(clean), "--ignore-pending"], cells_check + [str(cells), "--ignore-pending"],
-         {"slvt": "FAIL", "utilization": "FAIL", "outline": "FAIL"}),
+         {"slvt": "FAIL", "outline": "FAIL"}),
         ("check_clock_tree", clock_check + ["--database", str(clean)],
          clock_check + ["--database", str(clock), "--signoff-config", str(config)],
          {"sinks/SS": "FAIL", "slew/func/SS": "FAIL", "port_skew/core_clk/SS": "MISS"}),
