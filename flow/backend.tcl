@@ -10,8 +10,8 @@ set hold_margin_ps 10
 # Setup margins by stage. Routed wires cost paths 100 ps and more against the
 # placement estimates, so the tree stage repairs with a wide margin, and its
 # hold repair leaves alone any path with less setup slack than that.
-set setup_margin_ps_by_stage {cts 40 grt 10 eco 5}
-set hold_setup_margin_ps_by_stage {cts 80 grt 60 eco 20}
+set setup_margin_ps_by_stage {cts 40 eco 5}
+set hold_setup_margin_ps_by_stage {cts 80 eco 20}
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L}

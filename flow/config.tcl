@@ -37,8 +37,9 @@ set synth_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* *x1p*_ASAP7* *xp*_ASAP7* SDF* IC
 set synth_abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 set synth_abc_load_ff 3.9
 
-# Physical dont-use, for sizing and repair
-set place_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+# Physical dont-use, for sizing and repair. Flops and clock gates stay LVT,
+# so that repair can't trade their leakage for speed.
+set place_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
 
 # Floorplan. The outline came from the first full synthesis at the target
 # utilization and aspect.

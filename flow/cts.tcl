@@ -23,8 +23,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
+# The tree's dummy loads are taken from the whole library, so SLVT is
+# barred while it is built
+set_dont_use *_ASAP7_75t_SL
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -balance_levels -repair_clock_nets
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $repair_dont_use
 
 # Leaf nets below a clock net, through the tree's own buffers but not
 # through clock gates

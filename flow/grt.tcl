@@ -1,4 +1,4 @@
-# Global route, repair with routed parasitics, antennas
+# Global route, slew and capacitance repair, antennas
 source flow/backend.tcl
 read_stage $out/cts.odb
 set ::clock_tree_built 1
@@ -9,7 +9,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt_congestion.rpt -verbose
 
-# Repair with global-route parasitics, and route what the repairs moved
+# Slew and capacitance with global-route parasitics, and route what the
+# repairs moved
 estimate_parasitics -global_routing
 report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/grt_latency_ss.txt
 report_clock_skew -hold -scenes ff > $out/reports/grt_skew.txt
@@ -19,12 +20,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt
+# No timing repair here. Global-route estimates put the clock nets at up to
+# twice their placement length and read setup 200 ps worse than the tree
+# stage, and repair against them made setup worse still, so timing is
+# repaired once more on extracted wires after detailed routing.
 
 # ASAP7's technology LEF states no antenna rules, so this finds nothing
 # unless the rules change, but the repair stays in place for that case

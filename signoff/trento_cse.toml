@@ -2,10 +2,14 @@
 include = ["signoff/trento_cse.limits.toml", "signoff/trento_cse.sources.toml"]
 design = "design.json"
 
+# The flow's build folder; -D flow=FOLDER judges another run of it
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Power over the saturated phase of the workload run, whose window the bench prints
 [power]
