@@ -40,3 +40,21 @@ scan-shift-fault:
 # No control output unknown after reset, on the RTL and the final netlist
 four-state-final:
 	$(MAKE) four-state FOUR_STATE_OUT=build/four_state_final FOUR_STATE_NETLISTS=$(FINAL_NETLIST)
+
+# SLVT share, utilization and outline
+check-cells:
+	timeout 1800 openroad -python -no_splash -exit scripts/check_cells.py $(FINAL_ODB)
+
+# Insertion, skew, LVT tree and clock-pin slew at each corner and mode
+check-clock-tree:
+	python3 scripts/check_clock_tree.py --database $(FINAL_ODB)
+
+# Static IR drop at 1.25 times the workload's power
+check-ir:
+	python3 scripts/check_ir.py --database $(FINAL_ODB)
+
+# Each own check seen to fail on planted faults
+own-check-faults: scan-shift-fault check-faults
+
+check-faults:
+	python3 tests/check_faults.py $(FINAL_ODB)
