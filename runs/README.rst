@@ -67,6 +67,14 @@ are estimates.
      - 0 at global route
      -
      - 10,409.5 cells
+   * - `Timing on global-route estimates <06_global_route_estimates.rst>`_
+     - global route of the tree of record 05, and repair on it
+     - -188.3 before repair, -242.9 after
+     - -110,936.6 before repair
+     - -112.4 (FF)
+     - 0
+     -
+     - 10,806.8 cells after repair
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of

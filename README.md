@@ -59,7 +59,27 @@ floorplan and scan target check with its planted faults. It takes about
 Stages of the flow, each saving a database under `build/flow/` and rerun
 when the content of its inputs changes:
 
-    make synth floorplan pdn ir gplace place
+    make synth floorplan pdn ir gplace place stitch cts grt route finish eco
+
+The whole sign-off, from a clean checkout to GDS, is
+
+    make signoff
+
+It builds every stage above, runs `signoff run signoff/trento_cse.toml`, and
+then the team's own checks of what the command does not judge:
+
+| Target | Check |
+|---|---|
+| `scan-shift` | Shift through all eight scan chains of the final netlist in Verilator, against the order and polarity in `reports/scan_chains.txt` |
+| `four-state-final` | Four-state Icarus run of the RTL and the final netlist, with no control output unknown after reset |
+| `check-cells` | SLVT share of instances, utilization against the starting 53%, and the 1.3:1 outline |
+| `check-clock-tree` | Insertion delay and skew of both trees at SS and FF, LVT flops and clock buffers, and clock-pin slew in each mode and corner |
+| `check-ir` | Static IR drop at 1.25 times the workload's power on the bump feed points |
+
+Each of them fails on a missing input or an unparsed line, and each has been
+seen to fail on planted faults (`make own-check-faults`). The target fails
+when the command's verdict is FAIL or any own check fails. It takes about
+three hours on 15 cores, most of it in detailed routing.
 
 `build/` may be a link to a folder elsewhere. Nothing built is committed.
 
