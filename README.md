@@ -39,8 +39,8 @@ by 10%, so it is an estimate until the routed sign-off run.
 | SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | bench run `latency` |
 | Cells | 100,000 (planned 50,000) | 53,890 logic cells, 57,032 after mapping; 60,502 placed | synthesis and the same run |
 | Utilization, outline | 53%, 1.3 to 1 | 53.0% at floorplan (54.1% placed), 245.1 x 188.7 um | `scripts/check_floorplan.py`, same run |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, CI on 4098ed7 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, CI on 4098ed7 |
+| Coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, CI on 5b843b3 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, CI on 5b843b3 |
 
 ## Building and testing
 
@@ -87,6 +87,16 @@ Tools the project needs, as installed on the machine: `signoff` (the
 project's sign-off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, ImageMagick, Python 3 with pytest, and the ASAP7
 platform of OpenROAD-flow-scripts in `/opt/orfs/flow/platforms/asap7`.
+
+## RTL freeze
+
+The RTL is frozen at commit 7cec3fb: the files that `design.json` lists and
+the macro models in `macros/`. From then on a change to them needs a reason
+from a report, a review finding or a failing test, named in its commit
+message. The bench's line and branch coverage over all nine runs is part of
+CI (`signoff run --only ...,coverage,...`) and stands at 100% of lines (892)
+and 99.7% of branches (327 of 328) in the CI run on 5b843b3. The branch left
+is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Layout of the repository
 
