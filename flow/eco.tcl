@@ -47,7 +47,9 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage eco] -verbose
+# Setup repair works down the worst quarter of the failing endpoints only,
+# which sets the worst slack, so that one round stays within an hour
+repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage eco] -repair_tns 25 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage eco] -verbose
 mend_hold [dict get $hold_setup_margin_ps_by_stage eco]
 
