@@ -23,10 +23,13 @@ if {[dict size $spefs] != 2} {
   }
   set spefs [dict create ss $out/final.spef ff $out/final.spef]
 }
-dict for {corner path} $spefs {
-  read_spef -corner $corner $path
-  puts "eco: $corner parasitics from $path"
+proc read_extracted {spefs} {
+  dict for {corner path} $spefs {
+    read_spef -corner $corner $path
+    puts "eco: $corner parasitics from $path"
+  }
 }
+read_extracted $spefs
 report_stage eco_start
 
 lassign [corner_slack ss max] setup_wns
@@ -44,11 +47,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair
+# Repair. Incremental global routing stays closed here: with it open, the
+# resizer estimates each net that it changes from global routes, which a
+# detailed-routed database lacks, and stops the round (RSZ-0074). Changed nets
+# are estimated from placement, the others keep their extracted parasitics.
+# Setup repair works down the worst quarter of the failing endpoints, which
+# sets the worst slack, so that a round ends within the hour.
 remove_fillers
-global_route -start_incremental
-# Setup repair works down the worst quarter of the failing endpoints only,
-# which sets the worst slack, so that one round stays within an hour
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage eco] -repair_tns 25 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage eco] -verbose
 mend_hold [dict get $hold_setup_margin_ps_by_stage eco]
@@ -88,7 +93,10 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+
+# Guides for every net, then the router draws the nets that have no wires
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco_congestion.rpt
 
 detailed_route -output_drc $out/reports/eco_drc.rpt \
   -droute_end_iter 64 -verbose 1
