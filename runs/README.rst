@@ -3,7 +3,8 @@ Runs
 
 Each run of the flow that decided something has a short record beside this
 file. Slack is setup slack at the SS corner with the functional SDC's 5 % OCV
-derates and clock uncertainty, and hold is over SS and FF. Until the clock
+derates and clock uncertainty, and hold is over SS and FF. TNS is in ps
+except where sign-off gives it in ns. Until the clock
 tree is built the clocks are ideal, with a 50 ps slew at every clock pin.
 Figures that rest on the fakeram views or on the specification's SRAM power
 are estimates.
@@ -75,6 +76,14 @@ are estimates.
      - 0
      -
      - 10,806.8 cells after repair
+   * - `First route to GDS and sign-off <07_first_route.rst>`_
+     - detailed route, fill, GDS, full ``signoff run``
+     - -483.7 (sign-off's extraction)
+     - -466.6 ns over 2,600 endpoints
+     - -301.8 (FF), -294.1 (SS)
+     - 0
+     - 0 (router), 0 judged by the deck
+     - 10,780.9 cells, 57.86 % utilization
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
