@@ -47,13 +47,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair. Incremental global routing stays closed here: with it open, the
-# resizer estimates each net that it changes from global routes, which a
-# detailed-routed database lacks, and stops the round (RSZ-0074). Changed nets
-# are estimated from placement, the others keep their extracted parasitics.
-# Setup repair works down the worst quarter of the failing endpoints, which
-# sets the worst slack, so that a round ends within the hour.
+# Repair. The global router's callbacks follow every resize, and crash on a
+# database read after detailed routing, which holds no global routes (signal
+# 11 in GlobalRouter::addDirtyNet), so the block is routed globally first.
+# The resizer then builds each net that it changes from those routes, and
+# stops on a net whose pins all share one routing cell (RSZ-0074 on net5354
+# of the first routed database), with or without incremental routing open,
+# so this round does not yet complete. Setup repair works down the worst
+# quarter of the failing endpoints, which sets the worst slack.
 remove_fillers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100
+estimate_parasitics -placement
+read_extracted $spefs
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage eco] -repair_tns 25 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage eco] -verbose
 mend_hold [dict get $hold_setup_margin_ps_by_stage eco]
@@ -95,7 +101,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 
 # Guides for every net, then the router draws the nets that have no wires
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco_congestion.rpt
 
 detailed_route -output_drc $out/reports/eco_drc.rpt \
