@@ -80,14 +80,26 @@ of 835 pins over the limit.
 Sign-off
 --------
 
-``signoff run`` on this database and GDS took 15 minutes (the DRC deck on 95
-of the 475 windows). Lock, size, design, bench, coverage and mutants passed,
-and so did every check of the layout and the netlist: gatesim on the final
-netlist from all four starts, equivalence and the RTL match, structure,
-crossings, placement, macros, grid, routing (0 DRC violations under the
-LEF's rules), antenna, DRC (none beyond the rules that stock blocks break),
-LVS, parasitics, corners, power and IR. The rows of ``signoff/pending`` that
-stood for those checks were stale, which alone failed the verdict.
+The first ``signoff run`` on this database and GDS took 21 minutes. Lock,
+size, design, bench, coverage and mutants passed, and so did every check of
+the layout and the netlist: gatesim on the final netlist from all four
+starts, equivalence and the RTL match, structure, crossings, placement,
+macros, grid, routing (no violation of the LEF's rules), DRC (the deck, run
+on 95 of the die's 475 windows, found only 110,441 markers of the 16 rules
+that stock blocks break too), LVS, parasitics, corners, power and IR. The
+rows of ``signoff/pending`` that stood for those checks were stale, and
+failed the verdict.
+
+With those rows gone, a second full run with ``--record`` (22 minutes, 10.5
+GB at its peak) wrote ``runs/signoff.csv`` and ended::
+
+    SIGNOFF FAIL trento_cse (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its one failure is the record check's own pending row, which the run itself
+made stale by recording, and which has been removed. Antenna is not
+applicable, since the kit has no antenna rules. Power at the workload's
+saturated window is 52.4 mW at TT, 22.2 mW of it the SRAM estimate, and the
+static drop at that power is 1.05 % (7.4 mV).
 
 .. list-table:: Slack on sign-off's extraction
    :header-rows: 1
@@ -123,11 +135,32 @@ The ECO round stopped 106 s in, in its setup repair::
     Error: eco.tcl, 52 RSZ-0074
 
 With ``global_route -start_incremental`` open, the resizer estimates every
-net that it changes from global routes, and a database read from disk after
-detailed routing has none. Estimating from placement first and skipping
-rebuffering both failed the same way, so the round now repairs with
-incremental global routing closed, and then routes globally in full for the
-guides before the detailed router draws the nets that lost their wires.
+net that it changes from global routes. Six more rounds were run by hand on
+the same database, each on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - End
+   * - estimate from placement, then the extracted parasitics again
+     - RSZ-0074 on the same net
+   * - as above, setup repair without rebuffering or cloning
+     - RSZ-0074 on the same net
+   * - incremental global routing closed, no global route
+     - signal 11 in ``grt::GlobalRouter::addDirtyNet``, from ``dbInst::swapMaster``
+   * - as above, routing layers left unset
+     - signal 11, the same
+   * - a full global route first, incremental routing closed
+     - RSZ-0074 on the same net
+   * - as above, 20,992 nets within one routing cell held by ``set_dont_touch``
+     - RSZ-0074 on the same net
+
+``net5354`` runs from ``place5357`` to ``place5356`` and ``_62176_``, three
+cells within 0.54 um of each other, so that its global route has no segment.
+The resizer can't build that net's tree, and the global router's callbacks
+crash when it has no routes at all, so no ECO round has completed on this
+database, and the committed ECO stage, the fifth of these rounds, stops there.
 
 Next
 ----

@@ -88,3 +88,7 @@ are estimates.
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
 1.7 GB (global placement 357 s, the power grid 68 s).
+
+``signoff.csv`` holds the main figures of the last full sign-off run, as
+``signoff run signoff/trento_cse.toml --record`` wrote them, and the sign-off
+check ``record`` holds later runs to them.
