@@ -243,8 +243,11 @@ def signoff_parasitics(database, corners=CORNERS):
 
 
 def same_database(recorded, database):
-    """Whether sign-off's report records this database among its inputs."""
-    return sha256(database) in recorded.values()
+    """Whether sign-off's last run judged this database: its report records it among its inputs, or the run's own
+    copy of the layout is this very file."""
+    digest = sha256(database)
+    copy = SIGNOFF_OUT / "layout" / "final.odb"
+    return digest in recorded.values() or (copy.is_file() and sha256(copy) == digest)
 
 
 def run_session(mode, sdcs, corner, database, spef, timeout):
