@@ -219,6 +219,8 @@ def signoff_power(database):
         return None, None, f"sign-off's last run did not measure {database}"
     power = data.get("checks", {}).get("power", {})
     figure = power.get("figures", {}).get("power_mw")
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if power.get("status") != "pass" or not isinstance(figure, (int, float)):
         return None, None, f"sign-off's power check did not pass on {database}, so it gives no power_mw"
     return float(figure), SIGNOFF_OUT / "power" / "instances.tsv", ""

@@ -121,6 +121,8 @@ def workload(database, given):
     if report.is_file():
         data = json.loads(report.read_text())
         figure = data.get("checks", {}).get("power", {}).get("figures", {}).get("power_mw")
+        if isinstance(figure, dict):
+            figure = figure.get("value")
         if figure and same_database(data.get("inputs", {}), database):
             return float(figure), "sign-off's power_mw"
     return DEFAULT_WORKLOAD_MW, "the top of the plan's peak estimate"

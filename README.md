@@ -11,34 +11,49 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Placed trento_cse at 909 ps](runs/place.png)
+![Routed trento_cse: cells, SRAMs and the clock nets](runs/route.png)
 
-The block is **not signed off**. It is synthesized, floorplanned, given its
-power grid, placed and scan-stitched, and has a first clock tree (setup +3.2 ps
-at SS and hold met at both corners after repair, `runs/05_clock_tree.rst`) and
-a global route without overflow. Detailed routing, the GDS and the full
-`signoff run` are still to come.
+The block is **not signed off**. It has been built from a clean checkout
+through detailed routing, fill and the GDS, and that GDS has been through a
+full `signoff run` in both modes (`runs/07_first_route.rst`). Every check of
+the netlist and the layout passes: the bench on the final netlist,
+equivalence, crossings, routing with no DRC violation, DRC, LVS, antenna,
+the power grid and IR drop. Timing does not: the core_clk tree spreads from
+315 to 752 ps on routed wires, where clock nets cross the SRAMs, and setup
+misses by 484 ps at SS and hold by 302 ps at FF. The ECO stage that should
+repair timing on the routed database stops on a tool error, so `make
+signoff` ends there, and the sign-off run was made on the database before
+it. The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named beside them; the run records are in
-`runs/`. Timing is at SS (0.63 V, 100 C) with the functional SDC's 5% OCV
-derates and uncertainty, and rests on the typical-only fakeram views derated
-by 10%, so it is an estimate until the routed sign-off run.
+Unless named otherwise, figures come from the full `signoff run` of the
+database and GDS that `make signoff` built in a clean clone of commit
+1e06030, before the ECO stage (`runs/07_first_route.rst`). Timing is on
+sign-off's extraction with the SDC's 5% OCV derates and uncertainty, and
+rests on the typical-only fakeram views derated by 10%. SRAM power is the
+specification's estimate, so power and IR drop are estimates too.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup, func, SS | 0 ps | +3.7 ps WNS, 0 TNS (placed, ideal clocks, estimated wires) | `make place` on commit c6d9f81 (`runs/04_placement_909ps.rst` has +0.9 ps on f1c3121) |
-| Hold, func, SS and FF | 0 ps | -19.5 ps (placed, ideal clocks; repaired after the tree) | same run |
-| Setup and hold, shift mode | 0 ps | not run yet | |
-| Port budgets | the specification's external delays | held by the SDC, judged by `signoff --early` (sdc, constrained, exceptions pass) | CI |
-| Static IR drop at 1.25 x peak | 3% (2.4% at peak) | 1.87% VDD, 1.44% VSS at 80 mW (grid only, at floorplan, power spread evenly, SRAM power the estimate) | `runs/02_power_grid_floorplan.rst` |
-| SLVT share of instances | 25% | 0.1% (34 cells) | same run |
-| IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | bench run `workload` |
-| IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | bench run `workload` |
-| SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | bench run `latency` |
-| Cells | 100,000 (planned 50,000) | 53,890 logic cells, 57,032 after mapping; 60,502 placed | synthesis and the same run |
-| Utilization, outline | 53%, 1.3 to 1 | 53.0% at floorplan (54.1% placed), 245.1 x 188.7 um | `scripts/check_floorplan.py`, same run |
+| Setup, func | 0 ps | -483.7 ps at SS, -268.9 at TT, -213.3 at FF | sign-off run |
+| Hold, func | 0 ps | -294.1 ps at SS, -296.2 at TT, -301.8 at FF | sign-off run |
+| Setup and hold, shift | 0 ps | setup +433.8 ps at SS; hold as in func | sign-off run |
+| Port registers near the mean clock arrival | 45 ps (5% of the period) at every corner | 107 ps at SS, 98 at TT, 91 at FF | sign-off run |
+| Clock-pin slew at TT | 60 ps | 189.5 ps, 71 of 12,494 pins over | sign-off run |
+| Slew and capacitance | Liberty's | 835 pins over the slew limit at SS, one over the capacitance limit | sign-off run |
+| Insertion delay, core_clk at SS | near 300 ps (aim) | mean 411 ps, 327 to 719 ps; port registers 334 to 519 ps | `make check-clock-tree` on the same database |
+| Static IR drop | 2.4% at the workload's power | 1.05% (7.4 mV) at 52.4 mW | sign-off run |
+| Static IR drop at 1.25 x the workload's power | 3% | 1.35% VDD, 1.24% VSS at 65.5 mW (27.5 mW of it the SRAM estimate) | `make check-ir` on the same database |
+| DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the 16 rules that stock blocks break; LVS clean | sign-off run |
+| SLVT share of instances | 25% | 0.53% (419 of 79,409) | `make check-cells` on the same database |
+| Scan chains | every chain shifts | 8 of 8 chains shift clean (1,770 or 1,771 flops on core_clk, 100 on fab_clk) | `make scan-shift` on the same database |
+| IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
+| IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
+| SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | sign-off run, bench run `latency` |
+| Cells | 100,000 (planned 50,000) | 79,409 placed (53,882 logic cells after synthesis) | sign-off run |
+| Utilization, outline | 53% at the start, 1.3 to 1 | 53.0% at floorplan, 57.9% routed; 245.1 x 188.7 um | `scripts/check_floorplan.py`, sign-off run |
+| Power at the workload | | 52.4 mW at TT, of which 22.2 mW the SRAM estimate | sign-off run |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, CI on 5b843b3 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, CI on 5b843b3 |
 
@@ -109,23 +124,33 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the bump map |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
-| `scripts/` | Floorplan and scan target check, power feed points, four-state check |
+| `scripts/` | Floorplan and scan target check, power feed points, four-state check, scan shift simulation, cell, clock-tree and IR checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table and a record of each run that decided something |
 
 ## Open items
 
-- Clock tree, routing, GDS and the full `signoff run` have not been run on
-  this RTL, so the sign-off checks after placement (slack with the tree,
-  clocks, parasitics, routing, antenna, power, IR, DRC, LVS) have no figure
-  yet. They stand in `signoff/pending`.
-- Hold is repaired only after the clock tree; the placed database still has
-  -19.5 ps with ideal clocks.
-- The placer is free to spread the logic; the plan's bands are kept by the
-  macro and pin placement alone, without placement regions.
+- Timing. The core_clk tree, built and balanced on placement estimates,
+  spreads from 315 to 752 ps once routed, because its nets cross the SRAMs
+  over M5 to M7 or go round them. That gives the setup and hold misses, the
+  port-register spread and the clock-pin slew above. Logic sits in the narrow
+  channels between the half-open SRAMs and west of the free rings, and its
+  data nets cross the macros too (835 slew misses at SS, the worst 1.6 ns).
+  Placement blockages over those channels and a tree balanced on routed clock
+  wires come next.
+- The ECO stage has not completed a round. In the run of record the resizer
+  stopped on RSZ-0074, since a database read after detailed routing has no
+  global routes; two more rounds by hand stopped the same way or crashed in
+  the global router's callback (`runs/07_first_route.rst`). So `make signoff`
+  from a clean checkout stops in that stage, and the sign-off figures are of
+  the routed database before it.
+- The SRAM views are typical only, so every SRAM timing and power figure,
+  and the IR drop, is an estimate.
+- The four-state check does not judge `scan_out`. In the final netlist it
+  carries each chain's last flop, which only shift reads and no reset clears.
 - One mutant of the default draw survives, and the checks pass with it. It
   sets bit 14 of the parsed MSS when no MSS option starts in the first window
   of the option walk, and every later use takes the MSS only under its
   present bit, so it never reaches a port.
-- The typical-only fakeram views make every SRAM timing and power figure an
-  estimate.
+- One branch is never taken by the bench: the saturation of a 32-bit event
+  counter, which takes 2^32 events.
