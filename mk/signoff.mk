@@ -12,8 +12,11 @@ OWN_CHECKS := scan-shift four-state-final check-cells check-clock-tree check-ir
 
 .PHONY: signoff signoff-command own-checks own-check-faults $(OWN_CHECKS) scan-shift-fault check-faults
 
-signoff: final
+# A failed ECO round leaves the finish stage's database in place, which the
+# command and the checks then judge, and the target still fails.
+signoff: finish
 	status=0; \
+	$(MAKE) final || { echo "ECO stage failed: sign-off judges the finish stage's database"; status=1; }; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
