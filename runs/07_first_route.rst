@@ -189,6 +189,17 @@ The resizer can't build that net's tree, and the global router's callbacks
 crash when it has no routes at all, so no ECO round has completed on this
 database, and the committed ECO stage, the fifth of these rounds, stops there.
 
+Once ``make signoff`` went on past a failed ECO round (e6004db), the same
+clone was resumed. Every stage before the ECO was up to date by content, the
+round stopped on RSZ-0074 as before, and the command and the own checks then
+judged the finish stage's database::
+
+    ECO stage failed: sign-off judges the finish stage's database
+    SIGNOFF OPEN trento_cse (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks passed: scan-shift four-state-final check-cells check-clock-tree check-ir
+
+The target exits with status 2 for the ECO stage.
+
 Next
 ----
 

@@ -21,9 +21,9 @@ equivalence, crossings, routing with no DRC violation, DRC, LVS, antenna,
 the power grid and IR drop. Timing does not: the core_clk tree spreads from
 315 to 752 ps on routed wires, where clock nets cross the SRAMs, and setup
 misses by 484 ps at SS and hold by 302 ps at FF. The ECO stage that should
-repair timing on the routed database stops on a tool error, so `make
-signoff` ends there, and the sign-off run was made on the database before
-it. The open items are listed below and in `signoff/pending`.
+repair timing on the routed database stops on a tool error, so the sign-off
+run judges the database before it. The open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -138,12 +138,14 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   data nets cross the macros too (835 slew misses at SS, the worst 1.6 ns).
   Placement blockages over those channels and a tree balanced on routed clock
   wires come next.
-- The ECO stage has not completed a round. In the run of record the resizer
-  stopped on RSZ-0074, since a database read after detailed routing has no
-  global routes; two more rounds by hand stopped the same way or crashed in
-  the global router's callback (`runs/07_first_route.rst`). So `make signoff`
-  from a clean checkout stops in that stage, and the sign-off figures are of
-  the routed database before it.
+- The ECO stage has not completed a round. The resizer stops on RSZ-0074
+  for a net whose pins share one routing cell, or crashes in the global
+  router's callback when the routed database has no global routes; seven
+  variants are listed in `runs/07_first_route.rst`. `make signoff` from a
+  clean checkout therefore judges the finish stage's database: resumed on
+  e6004db, it ended with `SIGNOFF OPEN` (26 passed; open: slack, clocks,
+  electrical), all five own checks passing, and exit status 2 for the ECO
+  stage.
 - The SRAM views are typical only, so every SRAM timing and power figure,
   and the IR drop, is an estimate.
 - The four-state check does not judge `scan_out`. In the final netlist it
