@@ -10,13 +10,22 @@ set hold_margin_ps 10
 # Setup margins by stage. Routed wires cost paths 100 ps and more against the
 # placement estimates, so the tree stage repairs with a wide margin, and its
 # hold repair leaves alone any path with less setup slack than that.
-set setup_margin_ps_by_stage {cts 40 eco 5}
-set hold_setup_margin_ps_by_stage {cts 80 eco 20}
+set setup_margin_ps_by_stage {cts 40 grt 20 eco 5}
+set hold_setup_margin_ps_by_stage {cts 80 grt 20 eco 20}
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set balance_step_ps 20
+set clock_buffer_distance_um 40
+
+# Clock repair on global routes: loads over 30 um from a driver whose
+# edge is slower than 80 ps at SS get a buffer, and early leaves are
+# delayed towards the 90th percentile
+set clock_slew_limit_ps 80
+set clock_split_distance_um 30
+set clock_balance_percentile 90
+set clock_balance_buffer BUFx4_ASAP7_75t_L
 
 # Routing. Clock nets start on M4, above the cells' pin layers.
 set clock_route_layers M4-M7

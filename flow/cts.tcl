@@ -1,5 +1,6 @@
 # Clock tree, then setup and hold repair at both corners
 source flow/backend.tcl
+source flow/clock_tree.tcl
 read_stage $out/stitch.odb
 set block [ord::get_db_block]
 
@@ -27,53 +28,10 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 # barred while it is built
 set_dont_use *_ASAP7_75t_SL
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -balance_levels -repair_clock_nets \
+  -distance_between_buffers $clock_buffer_distance_um
 unset_dont_use *_ASAP7_75t_SL
 set_dont_use $repair_dont_use
-
-# Leaf nets below a clock net, through the tree's own buffers but not
-# through clock gates
-proc tree_leaves {net} {
-  set leaves {}
-  set waiting [list $net]
-  while {[llength $waiting]} {
-    set waiting [lassign $waiting net]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend waiting [$output getNet]
-        }
-      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  list $x $y
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 
 # Each macro gets a buffer beside its clock pin, in parallel with a leaf
 # buffer, so that it sees the latency of the registers. The clock pin loads
@@ -114,50 +72,6 @@ foreach entry $macro_clocks {
   incr added
   puts [format "cts: %s clocked by a %s beside it, in parallel with leaf %s, %.1f um from its input net" [$inst getName] \
     $clock_root_buffer [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
-}
-
-# Registers below a clock net, through buffers, split into those behind
-# clock gates and those on the tree itself
-proc tree_registers {net} {
-  set free {}
-  set gated [dict create]
-  set waiting [list [list $net ""]]
-  while {[llength $waiting]} {
-    set waiting [lassign $waiting item]
-    lassign $item net gate
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
-        set output [$inst findITerm Y]
-        if {[$output getNet] ne "NULL"} {
-          lappend waiting [list [$output getNet] $gate]
-        }
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [$inst findITerm GCLK]
-        if {[$output getNet] ne "NULL"} {
-          lappend waiting [list [$output getNet] $inst]
-        }
-      } elseif {[string match SDF* $master]} {
-        if {$gate eq ""} {
-          lappend free $inst
-        } else {
-          dict lappend gated [$gate getName] $inst
-        }
-      }
-    }
-  }
-  list $free $gated
-}
-
-proc mean_arrival {flops} {
-  set total 0.0
-  foreach flop $flops {
-    set total [expr {$total + [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == CLK"] \
-      arrival_max_rise]}]
-  }
-  expr {$total / [llength $flops]}
 }
 
 detailed_placement

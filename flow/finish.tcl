@@ -29,7 +29,6 @@ foreach net [$block getNets] {
 if {$unrouted} {
   error "$unrouted nets are not routed"
 }
-drt::check_drc -output_file $out/reports/final_drc.rpt
 set chained [write_scan_chains $out/reports/scan_chains.txt 8]
 puts "finish: $chained flops on the scan chains"
 

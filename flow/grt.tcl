@@ -1,29 +1,67 @@
-# Global route, slew and capacitance repair, antennas
+# Global route, the clock tree repaired and balanced on routed estimates,
+# then slew, capacitance, setup and hold repair, and antennas
 source flow/backend.tcl
+source flow/clock_tree.tcl
 read_stage $out/cts.odb
 set ::clock_tree_built 1
 read_constraints
+set block [ord::get_db_block]
 
 # M8 and M9 carry the power mesh alone
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt_congestion.rpt -verbose
 
-# Slew and capacitance with global-route parasitics, and route what the
-# repairs moved
 estimate_parasitics -global_routing
+report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/grt_latency_before_ss.txt
+report_stage grt_before_repair
+
+# Clock nets that cross or skirt the SRAMs come out far longer than the
+# tree builder's estimate, and their far loads see slow edges. Those loads
+# get a buffer of their own. The legalizer must have run once in the
+# session, or insert_buffer crashes in it.
+detailed_placement
+global_route -start_incremental
+split_slow_clock_nets $clock_slew_limit_ps $clock_split_distance_um [lindex $clock_buffers 0]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Early leaves are delayed towards the late ones, a round at a time
+foreach round {1 2 3} {
+  global_route -start_incremental
+  set added 0
+  foreach clock {core_clk fab_clk} {
+    set root [[[$block findBTerm $clock] getNet] getName]
+    incr added [balance_leaves $root $clock_balance_percentile $balance_step_ps $clock_balance_buffer \
+      ${clock}_balance_$round]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$added} break
+}
 report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/grt_latency_ss.txt
 report_clock_skew -hold -scenes ff > $out/reports/grt_skew.txt
-report_stage grt_before_repair
-repair_design
+report_stage grt_clock
+
+# New clock cells stay where they are, like the tree's own
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUF} $master] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Slew, capacitance, setup and hold on global-route parasitics
 global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 50 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
-
-# No timing repair here. Global-route estimates put the clock nets at up to
-# twice their placement length and read setup 200 ps worse than the tree
-# stage, and repair against them made setup worse still, so timing is
-# repaired once more on extracted wires after detailed routing.
 
 # ASAP7's technology LEF states no antenna rules, so this finds nothing
 # unless the rules change, but the repair stays in place for that case

@@ -27,7 +27,7 @@ $(FLOW)/stitch.odb: $(STAMPS)/stitch.sha
 
 # Clock tree and repair
 $(STAMPS)/cts.sha: $(FLOW)/stitch.odb FORCE
-	@$(STAMP) $(FLOW)/stitch.odb flow/cts.tcl $(BACKEND_COMMON)
+	@$(STAMP) $(FLOW)/stitch.odb flow/cts.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 
 $(FLOW)/cts.odb: $(STAMPS)/cts.sha
 	$(call BACKEND,cts,cts)
@@ -35,7 +35,7 @@ $(FLOW)/cts.odb: $(STAMPS)/cts.sha
 
 # Global route
 $(STAMPS)/grt.sha: $(FLOW)/cts.odb FORCE
-	@$(STAMP) $(FLOW)/cts.odb flow/grt.tcl $(BACKEND_COMMON)
+	@$(STAMP) $(FLOW)/cts.odb flow/grt.tcl flow/clock_tree.tcl $(BACKEND_COMMON)
 
 $(FLOW)/grt.odb: $(STAMPS)/grt.sha
 	$(call BACKEND,grt,grt)

@@ -1,0 +1,248 @@
+# Clock-tree walks and repairs shared by the tree and global-route stages
+
+# Leaf nets below a clock net, through the tree's own buffers but not
+# through clock gates
+proc tree_leaves {net} {
+  set leaves {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend waiting [$output getNet]
+        }
+      } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list $x $y
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc sta_pin {iterm} {
+  get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"
+}
+
+# Registers below a clock net, through buffers, split into those behind
+# clock gates and those on the tree itself
+proc tree_registers {net} {
+  set free {}
+  set gated [dict create]
+  set waiting [list [list $net ""]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting item]
+    lassign $item net gate
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend waiting [list [$output getNet] $gate]
+        }
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+        if {[$output getNet] ne "NULL"} {
+          lappend waiting [list [$output getNet] $inst]
+        }
+      } elseif {[string match SDF* $master]} {
+        if {$gate eq ""} {
+          lappend free $inst
+        } else {
+          dict lappend gated [$gate getName] $inst
+        }
+      }
+    }
+  }
+  list $free $gated
+}
+
+proc mean_arrival {flops} {
+  set total 0.0
+  foreach flop $flops {
+    set total [expr {$total + [get_property [get_pins -of_objects [get_cells [$flop getName]] -filter "name == CLK"] \
+      arrival_max_rise]}]
+  }
+  expr {$total / [llength $flops]}
+}
+
+# Clock sinks of a net: register and SRAM clock pins
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Every net below a clock root that reaches sinks, through buffers,
+# inverters and clock gates
+proc clock_leaf_nets {net} {
+  set leaves {}
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set output ""
+      if {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend waiting [$output getNet]
+      }
+    }
+    if {[llength [clock_sinks $net]]} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Clock nets whose loads see a slow edge on routed estimates. The loads
+# farther than the given distance from the driver get a buffer of their own
+# at their centroid, which shortens the driver's wire. Returns the count.
+proc split_slow_clock_nets {slew_limit_ps distance_um buffer} {
+  set block [ord::get_db_block]
+  set distance [ord::microns_to_dbu $distance_um]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
+      }
+    }
+    if {$worst <= $slew_limit_ps} continue
+    lassign [pin_location $driver] driver_x driver_y
+    set far {}
+    set far_iterms {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_location $iterm] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $distance} {
+        lappend far [sta_pin $iterm]
+        lappend far_iterms $iterm
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $far]} continue
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $far \
+      -buffer_name "clock_split_buffer_$split" -net_name "clock_split_$split" -location [list $x $y]
+    [[lindex $far_iterms 0] getNet] setSigType CLOCK
+    puts [format "clock: %s, %.1f ps slew, %d of its loads split off" [$net getName] $worst [llength $far]]
+    incr split
+  }
+  return $split
+}
+
+# Leaf nets whose sinks are early against the given percentile of all
+# leaves get delay buffers ahead of their driver, as many as the shortfall
+# of the latest sink takes at the given step. Only a driver whose output
+# reaches sinks alone (and the tree's dummy loads) is delayed, so that no
+# other branch moves with it.
+# Returns the number of buffers added.
+proc balance_leaves {root percentile step_ps buffer tag} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set means {}
+  foreach net [clock_leaf_nets [$block findNet $root]] {
+    set total 0.0
+    set latest 0.0
+    set sinks [clock_sinks $net]
+    foreach iterm $sinks {
+      set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+      set total [expr {$total + $arrival}]
+      set latest [expr {max($latest, $arrival)}]
+    }
+    set branches 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+        set output [$inst findITerm Y]
+      } elseif {[string match ICG* $master]} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} { incr branches }
+    }
+    lappend means [expr {$total / [llength $sinks]}]
+    if {!$branches} {
+      lappend leaves [list $net $latest]
+    }
+  }
+  set sorted [lsort -real $means]
+  set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
+  set added 0
+  foreach entry $leaves {
+    lassign $entry net latest
+    set count [expr {int(($target - $latest) / $step_ps + 0.5)}]
+    if {$count < 1} continue
+    set driver [[net_driver $net] getInst]
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      set input [$driver findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set input [$driver findITerm CLK]
+    } else {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set name "${tag}_$added"
+      insert_buffer -buffer_cell $buffer -net [[$input getNet] getName] -load_pins [sta_pin $input] \
+        -buffer_name "${name}_buffer" -net_name $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      [$input getNet] setSigType CLOCK
+      incr added
+    }
+  }
+  puts [format "clock: %s leaves balanced to %.1f ps (percentile %d of %d), %d buffers" $root $target \
+    $percentile [llength $means] $added]
+  return $added
+}
