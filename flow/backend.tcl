@@ -21,10 +21,10 @@ set clock_buffer_distance_um 40
 
 # Clock repair on global routes: loads over 30 um from a driver whose
 # edge is slower than 80 ps at SS get a buffer, and early leaves are
-# delayed towards the 90th percentile
+# delayed towards the 95th percentile
 set clock_slew_limit_ps 80
 set clock_split_distance_um 30
-set clock_balance_percentile 90
+set clock_balance_percentile 95
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 
 # Routing. Clock nets start on M4, above the cells' pin layers.

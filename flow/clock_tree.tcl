@@ -178,13 +178,13 @@ proc split_slow_clock_nets {slew_limit_ps distance_um buffer} {
   return $split
 }
 
-# Leaf nets whose sinks are early against the given percentile of all
-# leaves get delay buffers ahead of their driver, as many as the shortfall
+# Leaf nets whose sinks are early against a target, by default the given
+# percentile of all leaves, get delay buffers ahead of their driver, as many as the shortfall
 # of the latest sink takes at the given step. Only a driver whose output
 # reaches sinks alone (and the tree's dummy loads) is delayed, so that no
 # other branch moves with it.
-# Returns the number of buffers added.
-proc balance_leaves {root percentile step_ps buffer tag} {
+# Returns the target and the number of buffers added.
+proc balance_leaves {root percentile step_ps buffer tag {target ""}} {
   set block [ord::get_db_block]
   set leaves {}
   set means {}
@@ -216,8 +216,10 @@ proc balance_leaves {root percentile step_ps buffer tag} {
       lappend leaves [list $net $latest]
     }
   }
-  set sorted [lsort -real $means]
-  set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
+  if {$target eq ""} {
+    set sorted [lsort -real $means]
+    set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
+  }
   set added 0
   foreach entry $leaves {
     lassign $entry net latest
@@ -242,7 +244,6 @@ proc balance_leaves {root percentile step_ps buffer tag} {
       incr added
     }
   }
-  puts [format "clock: %s leaves balanced to %.1f ps (percentile %d of %d), %d buffers" $root $target \
-    $percentile [llength $means] $added]
-  return $added
+  puts [format "clock: %s, %d leaves balanced to %.1f ps, %d buffers" $root [llength $means] $target $added]
+  list $target $added
 }

@@ -27,14 +27,19 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Early leaves are delayed towards the late ones, a round at a time
+# Early leaves are delayed towards the late ones, a round at a time. The
+# target is taken in the first round and kept, since it would otherwise
+# creep up with the buffers added.
+set targets [dict create core_clk "" fab_clk ""]
 foreach round {1 2 3} {
   global_route -start_incremental
   set added 0
   foreach clock {core_clk fab_clk} {
     set root [[[$block findBTerm $clock] getNet] getName]
-    incr added [balance_leaves $root $clock_balance_percentile $balance_step_ps $clock_balance_buffer \
-      ${clock}_balance_$round]
+    lassign [balance_leaves $root $clock_balance_percentile $balance_step_ps $clock_balance_buffer \
+      ${clock}_balance_$round [dict get $targets $clock]] target count
+    dict set targets $clock $target
+    incr added $count
   }
   detailed_placement
   global_route -end_incremental
