@@ -178,72 +178,88 @@ proc split_slow_clock_nets {slew_limit_ps distance_um buffer} {
   return $split
 }
 
-# Leaf nets whose sinks are early against a target, by default the given
-# percentile of all leaves, get delay buffers ahead of their driver, as many as the shortfall
-# of the latest sink takes at the given step. Only a driver whose output
-# reaches sinks alone (and the tree's dummy loads) is delayed, so that no
-# other branch moves with it.
-# Returns the target and the number of buffers added.
-proc balance_leaves {root percentile step_ps buffer tag {target ""}} {
-  set block [ord::get_db_block]
-  set leaves {}
-  set means {}
-  foreach net [clock_leaf_nets [$block findNet $root]] {
-    set total 0.0
-    set latest 0.0
-    set sinks [clock_sinks $net]
-    foreach iterm $sinks {
-      set arrival [get_property [sta_pin $iterm] arrival_max_rise]
-      set total [expr {$total + $arrival}]
-      set latest [expr {max($latest, $arrival)}]
-    }
-    set branches 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
-        set output [$inst findITerm Y]
-      } elseif {[string match ICG* $master]} {
-        set output [$inst findITerm GCLK]
-      } else {
-        continue
-      }
-      if {[$output getNet] ne "NULL"} { incr branches }
-    }
-    lappend means [expr {$total / [llength $sinks]}]
-    if {!$branches} {
-      lappend leaves [list $net $latest]
-    }
-  }
-  if {$target eq ""} {
-    set sorted [lsort -real $means]
-    set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
-  }
-  set added 0
-  foreach entry $leaves {
-    lassign $entry net latest
-    set count [expr {int(($target - $latest) / $step_ps + 0.5)}]
-    if {$count < 1} continue
-    set driver [[net_driver $net] getInst]
-    set master [[$driver getMaster] getName]
-    if {[regexp {^(BUF|HB)} $master]} {
-      set input [$driver findITerm A]
-    } elseif {[string match ICG* $master]} {
-      set input [$driver findITerm CLK]
+# Clock cells that a net drives, each as its input pin and output net
+proc clock_children {net} {
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|CKINV|INV)} $master]} {
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [$inst findITerm GCLK]
     } else {
       continue
     }
-    lassign [$driver getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set name "${tag}_$added"
-      insert_buffer -buffer_cell $buffer -net [[$input getNet] getName] -load_pins [sta_pin $input] \
-        -buffer_name "${name}_buffer" -net_name $name \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      [$input getNet] setSigType CLOCK
-      incr added
+    if {[$output getNet] ne "NULL"} {
+      lappend children [list $iterm [$output getNet]]
     }
   }
-  puts [format "clock: %s, %d leaves balanced to %.1f ps, %d buffers" $root [llength $means] $target $added]
+  return $children
+}
+
+# Latest sink arrival below each net of a tree, into the array named
+proc latest_below {net latest_name} {
+  upvar 1 $latest_name latest
+  set worst -Inf
+  foreach iterm [clock_sinks $net] {
+    set worst [expr {max($worst, [get_property [sta_pin $iterm] arrival_max_rise])}]
+  }
+  foreach child [clock_children $net] {
+    set worst [expr {max($worst, [latest_below [lindex $child 1] latest])}]
+  }
+  set latest([$net getName]) $worst
+  return $worst
+}
+
+# Early branches of a tree are delayed towards a target, by default the
+# given percentile of the leaves' mean arrivals. Each cell gets as many
+# delay buffers ahead of its input as its whole branch can take at the
+# given step, so that the delay sits as high in the tree as it can, and a
+# clock gate moves with its registers. Returns the target and the number of
+# buffers added.
+proc balance_tree {root percentile step_ps buffer tag {target ""}} {
+  set block [ord::get_db_block]
+  set root_net [$block findNet $root]
+  if {$target eq ""} {
+    set means {}
+    foreach net [clock_leaf_nets $root_net] {
+      set total 0.0
+      set sinks [clock_sinks $net]
+      foreach iterm $sinks {
+        set total [expr {$total + [get_property [sta_pin $iterm] arrival_max_rise]}]
+      }
+      lappend means [expr {$total / [llength $sinks]}]
+    }
+    set means [lsort -real $means]
+    set target [lindex $means [expr {int($percentile / 100.0 * ([llength $means] - 1))}]]
+  }
+  array set latest {}
+  latest_below $root_net latest
+
+  set added 0
+  set waiting [list [list $root_net 0.0]]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting item]
+    lassign $item net delay
+    foreach child [clock_children $net] {
+      lassign $child input output
+      set shortfall [expr {$target - $latest([$output getName]) - $delay}]
+      set count [expr {int(floor($shortfall / $step_ps + 0.25))}]
+      set inst [$input getInst]
+      lassign [$inst getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set name "${tag}_$added"
+        insert_buffer -buffer_cell $buffer -net [[$input getNet] getName] -load_pins [sta_pin $input] \
+          -buffer_name "${name}_buffer" -net_name $name \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        [$input getNet] setSigType CLOCK
+        incr added
+      }
+      lappend waiting [list $output [expr {$delay + max(0, $count) * $step_ps}]]
+    }
+  }
+  puts [format "clock: %s balanced to %.1f ps, %d buffers" $root $target $added]
   list $target $added
 }

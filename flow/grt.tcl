@@ -27,7 +27,7 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# Early leaves are delayed towards the late ones, a round at a time. The
+# Early branches are delayed towards the late ones, a round at a time. The
 # target is taken in the first round and kept, since it would otherwise
 # creep up with the buffers added.
 set targets [dict create core_clk "" fab_clk ""]
@@ -36,7 +36,7 @@ foreach round {1 2 3} {
   set added 0
   foreach clock {core_clk fab_clk} {
     set root [[[$block findBTerm $clock] getNet] getName]
-    lassign [balance_leaves $root $clock_balance_percentile $balance_step_ps $clock_balance_buffer \
+    lassign [balance_tree $root $clock_balance_percentile $balance_step_ps $clock_balance_buffer \
       ${clock}_balance_$round [dict get $targets $clock]] target count
     dict set targets $clock $target
     incr added $count
