@@ -7,6 +7,18 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# The tree's non-default rule on its upper nets stops incremental routing
+# of the nets that the balance below adds (GRT-0183, heap underflow in the
+# maze router), so every clock net takes the default rule
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ruled
+  }
+}
+puts "grt: non-default rule taken off $ruled clock nets"
+
 # M8 and M9 carry the power mesh alone
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
