@@ -1,15 +1,17 @@
-# ECO round on the routed database for the last timing violations
+# ECO round on the routed database, first session: timing repair and legalization
 source flow/backend.tcl
-source flow/chains.tcl
 read_stage $out/final.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# Sign-off's parasitics where they were extracted from this very database,
-# else the flow's own from the stage that wrote it. The session must not
-# extract again before it writes, because extraction drops the router's
-# patches.
+# The second session's detailed route takes up to 36 GB, so both sessions of
+# the round keep to four threads and leave room for other runs
+set_thread_count 4
+file delete -force $out/eco_repair.odb $out/reports/eco_changes.txt
+
+# Parasitics. Sign-off's where they were extracted from this very database,
+# else the flow's own from the stage that wrote it
 set spefs [dict create]
 foreach path [glob -nocomplain build/signoff/trento_cse/parasitics/*.spef] {
   set name [string tolower [file rootname [file tail $path]]]
@@ -23,15 +25,66 @@ if {[dict size $spefs] != 2} {
   }
   set spefs [dict create ss $out/final.spef ff $out/final.spef]
 }
-proc read_extracted {spefs} {
-  dict for {corner path} $spefs {
-    read_spef -corner $corner $path
-    puts "eco: $corner parasitics from $path"
+
+# The LVT and SLVT views of a cell differ in their implant layers alone, so
+# a threshold swap keeps the cell's place and wires
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_S?L$} $master_name {}
+}
+
+# Cells before the round: master, place and the net on each pin. Fill is
+# left out, since it goes before legalization and comes back after routing.
+proc is_fill {inst} {
+  regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
+}
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {![is_fill $inst]} {
+    dict set before [$inst getName] [cell_state $inst]
   }
 }
-read_extracted $spefs
-report_stage eco_start
 
+# Fill goes before the estimate, since any netlist change between the
+# estimate and the repair stops it (EST-0104)
+remove_fillers
+
+# repair_timing estimates the nets that it changes from global routes as
+# soon as every net has wires (design_is_routed), and this database has no
+# global routes. With a global route run first it stops on RSZ-0074 for a
+# net whose pins share one routing cell, and without one the router's
+# callbacks crash (signal 11 in GlobalRouter::addDirtyNet). We take the
+# wires off the net at the worst hold endpoint, which hold repair changes
+# anyway, so that the resizer stays on placement estimates. The second
+# session routes it again with the other changed nets.
+set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+set unrouted [[sta::sta_to_db_pin [$path_end pin]] getNet]
+if {[$unrouted getWire] ne "NULL"} {
+  odb::dbWire_destroy [$unrouted getWire]
+}
+if {[design_is_routed]} {
+  error "[$unrouted getName] lost its wires, yet the design still reads as routed"
+}
+puts "eco: wires of [$unrouted getName] removed, the resizer estimates from placement"
+
+# Extracted parasitics over the placement estimates, which serve only the
+# nets that the repair changes
+estimate_parasitics -placement
+dict for {corner path} $spefs {
+  read_spef -corner $corner $path
+  puts "eco: $corner parasitics from $path"
+}
+
+# Figures before the repair
+report_stage eco_start
+set start_figures [list [corner_slack ss max] [corner_slack ff min]]
 lassign [corner_slack ss max] setup_wns
 lassign [corner_slack ss min] slow_hold_wns
 lassign [corner_slack ff min] fast_hold_wns
@@ -41,35 +94,54 @@ if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0} {
   exit
 }
 
-# Cells before the round, by name and master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+# Repair. Setup repair works down the worst tenth of the failing endpoints,
+# and its iterations are capped, since the worst slack stopped moving after
+# 300 of them and the threshold swaps of its last phase gain most.
+repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage eco] -repair_tns 10 \
+  -max_iterations 600 -verbose
+repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage eco] \
+  -verbose
 
-# Repair. The global router's callbacks follow every resize, and crash on a
-# database read after detailed routing, which holds no global routes (signal
-# 11 in GlobalRouter::addDirtyNet), so the block is routed globally first.
-# The resizer then builds each net that it changes from those routes, and
-# stops on a net whose pins all share one routing cell (RSZ-0074 on net5354
-# of the first routed database), with or without incremental routing open,
-# so this round does not yet complete. Setup repair works down the worst
-# quarter of the failing endpoints, which sets the worst slack.
-remove_fillers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations 100
-estimate_parasitics -placement
-read_extracted $spefs
-repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage eco] -repair_tns 25 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage eco] -verbose
-mend_hold [dict get $hold_setup_margin_ps_by_stage eco]
+# Hold endpoints that the repair leaves get a delay cell of their own, as
+# mend_hold does after the tree. Here each round reads all its endpoints
+# before it inserts a cell, since a path end read after an insertion crashed
+# the session (signal 11 after the first insert_buffer).
+proc mend_hold_endpoints {setup_reserve_ps} {
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+      set pin [$path_end pin]
+      if {![$pin is_top_level_port]} {
+        lappend endpoints [list $pin [expr {-[sta::time_sta_ui [$path_end slack]] + $::hold_margin_ps}]]
+      }
+    }
+    set count 0
+    foreach endpoint $endpoints {
+      lassign $endpoint pin short
+      if {[get_property $pin slack_max] < $setup_reserve_ps + $short} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [[$iterm getInst] getLocation] x y
+      set cell [lindex $::hold_cells [expr {min(3, int($short / 20))}]]
+      insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins $pin \
+        -buffer_name "eco_hold_$added" -net_name "eco_hold_net_$added" \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      incr count
+      incr added
+    }
+    puts "eco: hold round $round, $count endpoints"
+    if {!$count} break
+  }
+  return $added
+}
+set mended [mend_hold_endpoints [dict get $hold_setup_margin_ps_by_stage eco]]
 
 # Only new and resized cells move in legalization
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
-      [$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -78,62 +150,83 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell go, and those nets are
-# routed again
+# Changed cells and the nets to route again: every net on a new, resized,
+# moved or reconnected cell, every net that a removed cell was on, and every
+# net left without wires
+set added 0
+set resized 0
+set swapped 0
+set moved 0
+set reconnected 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  set now [cell_state $inst]
+  if {[dict exists $before $name]} {
+    set old [dict get $before $name]
+    dict unset before $name
+    if {$old eq $now} continue
+    if {[lrange $old 1 end] eq [lrange $now 1 end] &&
+        [footprint [lindex $old 0]] eq [footprint [lindex $now 0]]} {
+      incr swapped
+      continue
     }
+    if {[lindex $old 0] ne [lindex $now 0]} {
+      incr resized
+    } elseif {[lrange $old 1 2] ne [lrange $now 1 2]} {
+      incr moved
+    } else {
+      incr reconnected
+    }
+    foreach net [lindex $old 3] {
+      dict set touched $net 1
+    }
+  } else {
+    incr added
+  }
+  foreach net [lindex $now 3] {
+    dict set touched $net 1
   }
 }
-dict for {name net} $touched {
+set removed [dict size $before]
+dict for {name state} $before {
+  foreach net [lindex $state 3] {
+    dict set touched $net 1
+  }
+}
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    dict set touched [$net getName] 1
+  }
+}
+
+# Wires of those nets go
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$name eq "" || $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-}
-puts "eco: [dict size $touched] nets to route again"
-
-# Guides for every net, then the router draws the nets that have no wires
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/eco_congestion.rpt
-
-detailed_route -output_drc $out/reports/eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $out/reports/eco_drc.rpt \
-    -droute_end_iter 64 -verbose 1
+  incr rerouted
 }
 
-# Fill, supplies and the hand-off files again
-filler_placement $fill_cells
-check_placement -verbose
-connect_supplies
-if {[check_antennas -report_file $out/reports/eco_antennas.txt]} {
-  error "antenna violations remain, see $out/reports/eco_antennas.txt"
-}
-drt::check_drc -output_file $out/reports/eco_final_drc.rpt
-write_scan_chains $out/reports/scan_chains.txt 8
+write_db $out/eco_repair.odb
 
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells $physical $out/final.v
-
-extract_corners final
-report_checks -path_delay max -scenes ss -group_path_count 5 > $out/reports/eco_setup_ss.txt
-report_checks -path_delay min -scenes ff -group_path_count 5 > $out/reports/eco_hold_ff.txt
-report_stage eco
+# Figures of the repair on the extracted parasitics, with placement
+# estimates for the changed nets. The routing session adds them to its
+# report.
+report_stage eco_repair
+set channel [open $out/reports/eco_changes.txt w]
+puts $channel "cells added   $added ($mended at hold endpoints left by the repair), resized $resized, removed $removed"
+puts $channel "cells swapped $swapped in threshold, moved $moved, reconnected $reconnected"
+puts $channel "nets routed   $rerouted"
+puts $channel "parasitics    [join [lsort -unique [dict values $spefs]] { and }], placement estimates for changed nets"
+puts $channel [format "before repair setup ss WNS %8.1f ps  TNS %10.1f ps" {*}[lindex $start_figures 0]]
+puts $channel [format "before repair hold ff  WNS %8.1f ps  TNS %10.1f ps" {*}[lindex $start_figures 1]]
+puts $channel [format "after repair  setup ss WNS %8.1f ps  TNS %10.1f ps" {*}[corner_slack ss max]]
+puts $channel [format "after repair  hold ff  WNS %8.1f ps  TNS %10.1f ps" {*}[corner_slack ff min]]
+close $channel
+puts [exec cat $out/reports/eco_changes.txt]

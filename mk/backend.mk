@@ -56,18 +56,22 @@ $(FLOW)/finish.odb: $(STAMPS)/finish.sha
 	$(call BACKEND,finish,finish)
 	$(STREAM)
 
-# ECO round on final.odb. It runs again when the database or sign-off's
-# parasitics change, and its stamp is taken again afterwards, so that a
-# round is not repeated on its own result.
-ECO_INPUTS = $(FLOW)/final.odb $(wildcard build/signoff/trento_cse/parasitics/*.spef) flow/eco.tcl flow/chains.tcl \
-	flow/stream_gds.py $(BACKEND_COMMON)
+# ECO round on final.odb, in two sessions: timing repair and legalization
+# write eco_repair.odb, which the second routes, fills and hands off. It runs
+# again when the database or sign-off's parasitics change, and its stamp is
+# taken again afterwards, so that a round is not repeated on its own result.
+# The first session writes no eco_repair.odb when nothing fails.
+ECO_INPUTS = $(FLOW)/final.odb $(wildcard build/signoff/trento_cse/parasitics/*.spef) flow/eco.tcl \
+	flow/eco_route.tcl flow/chains.tcl flow/stream_gds.py $(BACKEND_COMMON)
 
 $(STAMPS)/eco.sha: $(FLOW)/finish.odb FORCE
 	@$(STAMP) $(ECO_INPUTS)
 
 $(FLOW)/reports/eco.txt: $(STAMPS)/eco.sha
 	$(call BACKEND,eco,eco)
-	$(STREAM)
+	if [ -f $(FLOW)/eco_repair.odb ]; then \
+	  $(call BACKEND,eco_route,eco_route) && $(STREAM); \
+	fi
 	@$(STAMP) $(ECO_INPUTS)
 	touch $@
 

@@ -1,0 +1,109 @@
+# ECO round on the routed database, second session: routing of the changed nets, fill and hand-off
+source flow/backend.tcl
+source flow/chains.tcl
+read_stage $out/eco_repair.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_thread_count 4
+
+# Guides for the nets without wires. The round's hold cells crowd round
+# their endpoints, and the first full round left 4,945 overflows after ten
+# extra iterations, where a hundred ran for over half an hour without
+# ending. Congestion is allowed, and the detailed router, which reports
+# every violation, resolves it.
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+proc route_globally {} {
+  global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $::out/reports/eco_congestion.rpt
+}
+route_globally
+
+# Detailed route of the nets without wires. On a routed block it can stop
+# with DRT-1231 (a pin without access point) on a net that the round did not
+# touch. Such nets lose their wires too, and the route runs again.
+proc route_changed_nets {} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 3 || ![llength $pins]} {
+      error "detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 names $pin, which is no connected pin of the block"
+      }
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "eco: wires of [$net getName] removed after DRT-1231 on $pin"
+    }
+    route_globally
+  }
+}
+route_changed_nets
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  route_changed_nets
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations} {
+  error "$violations routing violations remain, see $out/reports/eco_drc.rpt"
+}
+write_db $out/eco_route.odb
+
+# Fill and supplies
+filler_placement $fill_cells
+check_placement -verbose
+connect_supplies
+
+# Checks
+if {[check_antennas -report_file $out/reports/eco_antennas.txt]} {
+  error "antenna violations remain, see $out/reports/eco_antennas.txt"
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    puts "unrouted net [$net getName]"
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "$unrouted nets are not routed"
+}
+set chained [write_scan_chains $out/reports/scan_chains.txt 8]
+puts "eco: $chained flops on the scan chains"
+
+# Hand-off files
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells $physical $out/final.v
+
+# Timing on extracted wires, after the database is written, because
+# extraction drops the router's patches
+extract_corners final
+report_checks -path_delay max -scenes ss -group_path_count 5 > $out/reports/eco_setup_ss.txt
+report_checks -path_delay min -scenes ff -group_path_count 5 > $out/reports/eco_hold_ff.txt
+report_stage eco
+set channel [open $out/reports/eco.txt a]
+puts $channel "routing       $violations violations"
+puts $channel [exec cat $out/reports/eco_changes.txt]
+close $channel
+puts [exec cat $out/reports/eco.txt]
