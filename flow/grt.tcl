@@ -28,6 +28,12 @@ estimate_parasitics -global_routing
 report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/grt_latency_before_ss.txt
 report_stage grt_before_repair
 
+# Each global_route call sets the router's extra iterations, 50 unless
+# given. With that many, the incremental route after the first balance
+# round ran over 35 minutes of maze routing without an end, so the
+# incremental routes take ten and leave any overflow to the detailed router.
+set incremental_args {-congestion_iterations 10 -allow_congestion}
+
 # Clock nets that cross or skirt the SRAMs come out far longer than the
 # tree builder's estimate, and their far loads see slow edges. Those loads
 # get a buffer of their own. The legalizer must have run once in the
@@ -36,7 +42,7 @@ detailed_placement
 global_route -start_incremental
 split_slow_clock_nets $clock_slew_limit_ps $clock_split_distance_um [lindex $clock_buffers 0]
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental $incremental_args
 estimate_parasitics -global_routing
 
 # Early branches are delayed towards the late ones, a round at a time. The
@@ -54,7 +60,7 @@ foreach round {1 2 3} {
     incr added $count
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental $incremental_args
   estimate_parasitics -global_routing
   if {!$added} break
 }
@@ -78,7 +84,7 @@ repair_design
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 50 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
+global_route -end_incremental $incremental_args -congestion_report_file $out/reports/grt_congestion_design.rpt
 
 # ASAP7's technology LEF states no antenna rules, so this finds nothing
 # unless the rules change, but the repair stays in place for that case
