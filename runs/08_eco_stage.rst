@@ -138,10 +138,12 @@ on 4 threads at a peak of 34.4 GB and ended::
 
 That is as many as the flow's first pass from scratch (39,389 in record 07),
 mostly shorts and end-of-line spacing on M2 to M6, and the wire stood at
-1,045,081 um against 979,669 um before the round. The flow's route then needed nine more passes and
-about 80 minutes on 8 threads, so this one was still running when the
-record was written, and its figures after routing, fill and extraction are
-not yet known.
+1,045,081 um against 979,669 um before the round. The second pass took 38
+minutes, at a peak of 35.4 GB, and left 9,688 violations, where the flow's
+left 9,415. The flow's route needed eight more passes and about 45 minutes
+on 8 threads from there, so this one was still running when the record was
+written, and its figures after routing, fill and extraction are not yet
+known.
 
 Misses
 ------
