@@ -42,7 +42,7 @@ detailed_placement
 global_route -start_incremental
 split_slow_clock_nets $clock_slew_limit_ps $clock_split_distance_um [lindex $clock_buffers 0]
 detailed_placement
-global_route -end_incremental $incremental_args
+global_route -end_incremental {*}$incremental_args
 estimate_parasitics -global_routing
 
 # Early branches are delayed towards the late ones, a round at a time. The
@@ -60,7 +60,7 @@ foreach round {1 2 3} {
     incr added $count
   }
   detailed_placement
-  global_route -end_incremental $incremental_args
+  global_route -end_incremental {*}$incremental_args
   estimate_parasitics -global_routing
   if {!$added} break
 }
@@ -84,7 +84,7 @@ repair_design
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 50 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
 detailed_placement
-global_route -end_incremental $incremental_args -congestion_report_file $out/reports/grt_congestion_design.rpt
+global_route -end_incremental {*}$incremental_args -congestion_report_file $out/reports/grt_congestion_design.rpt
 
 # ASAP7's technology LEF states no antenna rules, so this finds nothing
 # unless the rules change, but the repair stays in place for that case
