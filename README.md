@@ -17,13 +17,19 @@ The block is **not signed off**. It has been built from a clean checkout
 through detailed routing, fill and the GDS, and that GDS has been through a
 full `signoff run` in both modes (`runs/07_first_route.rst`). Every check of
 the netlist and the layout passes: the bench on the final netlist,
-equivalence, crossings, routing with no DRC violation, DRC, LVS, antenna,
-the power grid and IR drop. Timing does not: the core_clk tree spreads from
+equivalence, crossings, routing with no DRC violation, DRC, LVS, the power
+grid and IR drop (antenna is not applicable, since the kit states no antenna
+rules). Timing does not: the core_clk tree spreads from
 315 to 752 ps on routed wires, where clock nets cross the SRAMs, and setup
-misses by 484 ps at SS and hold by 302 ps at FF. The ECO stage that should
-repair timing on the routed database stops on a tool error, so the sign-off
-run judges the database before it. The open items are listed below and in
-`signoff/pending`.
+misses by 484 ps at SS and hold by 302 ps at FF.
+
+Since that run the global-route stage repairs and balances the clock tree on
+global-route parasitics and repairs setup and hold there
+(`runs/09_clock_on_global_routes.rst`), and the ECO stage repairs the routed
+database in two sessions (`runs/08_eco_stage.rst`). Neither has yet been
+carried through detailed routing and sign-off, so the figures below are
+still those of the first routed database. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -131,13 +137,19 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 ## Open items
 
 - Timing. The core_clk tree, built and balanced on placement estimates,
-  spreads from 315 to 752 ps once routed, because its nets cross the SRAMs
-  over M5 to M7 or go round them. That gives the setup and hold misses, the
-  port-register spread and the clock-pin slew above. Logic sits in the narrow
-  channels between the half-open SRAMs and west of the free rings, and its
-  data nets cross the macros too (835 slew misses at SS, the worst 1.6 ns).
-  Placement blockages over those channels and a tree balanced on routed clock
-  wires come next.
+  spread from 315 to 752 ps once routed, because a few of its nets cross the
+  SRAMs to far loads (the worst, `clknet_2_2_0_u_parser.last_clk`, reached
+  731 ps of slew at SS). That gave the setup and hold misses, the
+  port-register spread and the clock-pin slew above. The global-route stage
+  now splits such nets, balances the tree by branch on global-route
+  parasitics and repairs setup and hold there (`runs/09_clock_on_global_routes.rst`).
+  On one global route that took the arrivals to 425 to 525 ps, but no
+  database built that way has been routed and signed off yet, so the figures
+  above still stand.
+- Data nets cross the macros too (835 slew misses at SS, the worst 1.6 ns on
+  a net from west of the free rings to the channel east of them), and the
+  global-route stage's `repair_design` left them. Why its estimates missed
+  them has not been looked into.
 - The ECO stage has not completed a round. The resizer stops on RSZ-0074
   for a net whose pins share one routing cell, or crashes in the global
   router's callback when the routed database has no global routes; seven
