@@ -140,23 +140,33 @@ That is as many as the flow's first pass from scratch (39,389 in record 07),
 mostly shorts and end-of-line spacing on M2 to M6, and the wire stood at
 1,045,081 um against 979,669 um before the round. The second pass took 38
 minutes, at a peak of 35.4 GB, and left 9,688 violations, where the flow's
-left 9,415. The flow's route needed eight more passes and about 45 minutes
-on 8 threads from there, so this one was still running when the record was
-written, and its figures after routing, fill and extraction are not yet
-known.
+left 9,415. Fifteen minutes into the third pass, at 8,074 violations, the
+router stopped on a net that the round had not touched (``_13468_``, two
+cells 0.4 um apart, its wires as the finish stage left them)::
+
+    [ERROR DRT-1231] Pin u_regs.counter\[397\]$_SDFFE_PP0N_/D does not have access point
+    eco: wires of _13468_ removed after DRT-1231 on u_regs.counter\[397\]$_SDFFE_PP0N_/D
+
+The stage's retry took that net's wires off and routed globally again, but
+the router writes its wires to the database only when it ends, so the
+retry would have routed all 14,842 nets from the start. The session was
+ended there, after 6,720 s at a peak of 36.2 GB, since the machine's memory
+was then needed for another detailed route of the block.
 
 Misses
 ------
 
-- No round has completed end to end. The routing session of the round
-  above had not finished its detailed route at the time of writing, so
-  ``final.odb``, ``final.spef`` and ``reports/eco.txt`` were not written
-  again, and the slack after routing and the DRC count are open. The stage
-  has not yet been seen to pass.
+- No round has completed end to end. ``final.odb``, ``final.spef`` and
+  ``reports/eco.txt`` were not written again, the slack after routing and
+  the DRC count are open, and the stage has not yet been seen to pass.
+- DRT-1231 on an untouched net costs the whole detailed route, since the
+  retry starts again from nothing. The pins without access points should be
+  found before the route, or the routed wires kept.
 - The ECO's global route appears to charge none of the kept wires, and a
   round that changes 18 % of the nets costs as much detailed routing as the
-  first route. Fewer changes a round, or guides that see the kept wires, are
-  needed before the stage fits in a make run.
+  first route (about two hours on 4 threads before the stop). Fewer changes
+  a round, or guides that see the kept wires, are needed before the stage
+  fits in a make run.
 
 Weak points
 -----------
@@ -166,8 +176,8 @@ Weak points
   and about 500 at scan inputs, against 180 at data inputs, since the
   capturing registers' clock comes late (record 07). Legalization moved
   some of these cells 35 um from their endpoints.
-- The retry on DRT-1231 has only been run against a message written by
-  hand, since no route has met it yet.
+- The retry on DRT-1231 found the pin's net and took its wires off, but its
+  second detailed route has never run.
 - Like the finish stage, the round runs no separate rule check of the LEF
   after routing (the router's own check peaked at 48 GB there). The
   detailed router's violation count must be 0, or the session fails before
