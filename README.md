@@ -150,14 +150,18 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   a net from west of the free rings to the channel east of them), and the
   global-route stage's `repair_design` left them. Why its estimates missed
   them has not been looked into.
-- The ECO stage has not completed a round. The resizer stops on RSZ-0074
-  for a net whose pins share one routing cell, or crashes in the global
-  router's callback when the routed database has no global routes; seven
-  variants are listed in `runs/07_first_route.rst`. `make signoff` from a
-  clean checkout therefore judges the finish stage's database: resumed on
-  e6004db, it ended with `SIGNOFF OPEN` (26 passed; open: slack, clocks,
-  electrical), all five own checks passing, and exit status 2 for the ECO
-  stage.
+- The ECO stage has not completed a round. Its first session now repairs
+  the routed database without the tool errors of record 07: with the wires
+  of one net taken off, the resizer keeps to placement estimates, and on
+  the first routed database setup went from -483.7 to -139.3 ps and hold at
+  FF from -301.8 to -77.6 ps, for 5,209 cells, on the finish stage's
+  extraction. Its second session, which routes the 14,841 changed nets, ran
+  two passes of the detailed router and stopped on DRT-1231, a pin without
+  an access point, on a net that the round had not touched
+  (`runs/08_eco_stage.rst`). Its global route charges none of the kept
+  wires, so the round costs as much detailed routing as the first route.
+  `make signoff` therefore still judges the finish stage's database when the
+  round fails, and exits with a failure.
 - The SRAM views are typical only, so every SRAM timing and power figure,
   and the IR drop, is an estimate.
 - The four-state check does not judge `scan_out`. In the final netlist it
