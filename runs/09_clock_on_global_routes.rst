@@ -120,3 +120,40 @@ was stopped. Each ``global_route`` call sets the router's extra iterations,
 to 50 unless it names them, and the experiments' incremental routes had
 been short. The incremental routes now take ten extra iterations and leave
 any overflow to the detailed router (b2d50d4).
+
+The whole global-route stage of cbf4960, split, balance and repairs, was
+also run on the experiments' global route, whose tree had no buffers along
+its wires and no repair at the tree stage (4 threads, routes read back from
+the database, 27 minutes). It split 19 nets, added 436, 114 and 32 balance
+buffers in its three rounds, and then:
+
+.. list-table:: Experiments' tree, global-route parasitics (ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - global route
+     - -281.1
+     - -114.5
+     - -265.2
+     - -238.5
+   * - split and balanced
+     - -260.7
+     - -34.6
+     - -92.1
+     - -63.6
+   * - ``repair_design`` (220 buffers on 170 nets), setup repair (1,130
+       resized, 33 buffers), hold repair (2,091 buffers, +2.9 % area)
+     - -1.7
+     - +121.0
+     - +11.6
+     - +6.8
+
+It ended with 72,175 cells (16,979 buffers, 1.1 % SLVT) and 10,519.5 um2,
+and core_clk latencies of 383 to 526 ps at SS. The one setup miss left is
+a clock-gating check, from ``u_parser.last_stage[447]`` to the gate ``u_parser.g_stage[0].u_stage_gate.u_icg``. These
+are estimates before detailed routing. Record 07 had read -431.6 ps at this
+point, and -483.7 ps once routed.
