@@ -84,6 +84,22 @@ are estimates.
      - 0
      - 0 (router), 0 judged by the deck
      - 10,780.9 cells, 57.86 % utilization
+   * - `ECO stage on the first routed database <08_eco_stage.rst>`_
+     - ECO repair session complete; its detailed route stopped in the third pass (DRT-1231)
+     - -139.3 after repair (placement estimates for changed nets)
+     - -143,308.0
+     - -77.6 (FF) after repair
+     - 4,945 at the ECO's global route, allowed
+     - 9,688 after the second pass
+     - 11,312.9 cells after repair
+   * - `Clock tree balanced on global routes <09_clock_on_global_routes.rst>`_
+     - global route with clock repair and balance, setup and hold repair (the experiments' route)
+     - -1.7 (global-route estimates)
+     - -1.7
+     - +6.8 (FF), +11.6 (SS)
+     - 0 at the first global route
+     -
+     - 10,519.5 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
