@@ -29,9 +29,11 @@ report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/grt_la
 report_stage grt_before_repair
 
 # Each global_route call sets the router's extra iterations, 50 unless
-# given. With that many, the incremental route after the first balance
-# round ran over 35 minutes of maze routing without an end, so the
-# incremental routes take ten and leave any overflow to the detailed router.
+# given, and the resizer reroutes its changed nets with the setting of the
+# last call while incremental routing is open. With that many, the routes
+# after a balance round ran for over half an hour of maze routing, so both
+# ends of each incremental route take ten and leave overflow to the detailed
+# router.
 set incremental_args {-congestion_iterations 10 -allow_congestion}
 
 # Clock nets that cross or skirt the SRAMs come out far longer than the
@@ -39,7 +41,7 @@ set incremental_args {-congestion_iterations 10 -allow_congestion}
 # get a buffer of their own. The legalizer must have run once in the
 # session, or insert_buffer crashes in it.
 detailed_placement
-global_route -start_incremental
+global_route -start_incremental {*}$incremental_args
 split_slow_clock_nets $clock_slew_limit_ps $clock_split_distance_um [lindex $clock_buffers 0]
 detailed_placement
 global_route -end_incremental {*}$incremental_args
@@ -50,7 +52,7 @@ estimate_parasitics -global_routing
 # creep up with the buffers added.
 set targets [dict create core_clk "" fab_clk ""]
 foreach round {1 2 3} {
-  global_route -start_incremental
+  global_route -start_incremental {*}$incremental_args
   set added 0
   foreach clock {core_clk fab_clk} {
     set root [[[$block findBTerm $clock] getNet] getName]
@@ -79,7 +81,7 @@ foreach inst [$block getInsts] {
 }
 
 # Slew, capacitance, setup and hold on global-route parasitics
-global_route -start_incremental
+global_route -start_incremental {*}$incremental_args
 repair_design
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 50 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
