@@ -157,3 +157,16 @@ and core_clk latencies of 383 to 526 ps at SS. The one setup miss left is
 a clock-gating check, from ``u_parser.last_stage[447]`` to the gate ``u_parser.g_stage[0].u_stage_gate.u_icg``. These
 are estimates before detailed routing. Record 07 had read -431.6 ps at this
 point, and -483.7 ps once routed.
+
+The third run (b2d50d4) passed the incremental route's arguments as one
+word and stopped on STA-0562 after its global route. The fourth (cbf4960)
+routed in 9 minutes, split 30 nets and balanced core_clk in two rounds (571
+and 47 buffers), each incremental route ending with overflow left to the
+detailed router (GRT-0115). In the third round, every ``insert_buffer``
+rerouted its nets at once under the default fifty extra iterations, which
+``global_route -start_incremental`` had set, and after 20 minutes in that
+maze routing the run was stopped. Both ends of each incremental route now
+take the same ten iterations (62e5bd9).
+
+The global-route stage has therefore not yet completed on the release
+build's tree, and nothing with the new tree has been routed in detail.
