@@ -168,5 +168,21 @@ rerouted its nets at once under the default fifty extra iterations, which
 maze routing the run was stopped. Both ends of each incremental route now
 take the same ten iterations (62e5bd9).
 
-The global-route stage has therefore not yet completed on the release
-build's tree, and nothing with the new tree has been routed in detail.
+The fifth run (62e5bd9) got through all three rounds (571, 47 and 5
+buffers) in 26 minutes after its 9.6-minute global route. Each incremental
+route ended with overflow left over (GRT-0115), and the tree came out worse
+than it went in::
+
+    setup ss      WNS   -646.1 ps  TNS  -397717.3 ps
+    hold ff       WNS   -326.1 ps  TNS  -118502.3 ps
+    core_clk latency at SS 418.0 to 906.8 ps (u_parser.g_stage[2].held[494])
+
+against -423.3 ps setup and -180.8 ps hold at FF before the split. The
+overflow that the incremental routes now allow appears to send some clock
+nets far round, which the experiments' routes, read back from the database
+with no overflow, did not show; this has not yet been traced net by net.
+The run was stopped at the start of its timing repair. The global-route
+stage has therefore not yet produced a database on the release build's
+tree, and nothing with the new tree has been routed in detail. Routing the
+clock nets once more from scratch after the balance, in place of
+incremental routes with overflow allowed, is the next thing to try.

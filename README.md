@@ -145,10 +145,11 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   parasitics and repairs setup and hold there (`runs/09_clock_on_global_routes.rst`).
   On the experiments' global route that took the arrivals to 425 to 525 ps
   and setup to -1.7 ps with hold met, on global-route estimates. On the
-  release build's own tree the stage has not yet completed: its incremental
-  routes ran long in maze routing, and the last fix to them (62e5bd9) has
-  not been seen through. No database built this way has been routed or
-  signed off, so the figures above still stand.
+  release build's own tree the incremental routes first ran long in maze
+  routing, and once they were held to ten iterations with overflow allowed
+  (62e5bd9) they left overflow, and the balanced tree read 418 to 907 ps and
+  -646.1 ps setup, worse than before the split. No database built this way
+  has been routed or signed off, so the figures above still stand.
 - Data nets cross the macros too (835 slew misses at SS, the worst 1.6 ns on
   a net from west of the free rings to the channel east of them), and the
   global-route stage's `repair_design` left them. Why its estimates missed
