@@ -8,10 +8,11 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 set hold_margin_ps 10
 
 # Setup margins by stage. Routed wires cost paths 100 ps and more against the
-# placement estimates, so the tree stage repairs with a wide margin, and its
-# hold repair leaves alone any path with less setup slack than that.
+# placement estimates, so the tree stage repairs with a wide margin. Hold is
+# first repaired at global route, and each hold repair leaves alone any path
+# with less setup slack than its stage's figure here.
 set setup_margin_ps_by_stage {cts 40 grt 20 eco 5}
-set hold_setup_margin_ps_by_stage {cts 80 grt 20 eco 20}
+set hold_setup_margin_ps_by_stage {grt 20 eco 20}
 
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L}
@@ -108,6 +109,35 @@ proc extract_corners {name} {
   write_spef $::out/$name.spef
   read_spef -corner ss $::out/$name.spef
   read_spef -corner ff $::out/$name.spef
+}
+
+# Hold on scan paths. Where a flop's output feeds logic as well as the next
+# scan input, a hold buffer at the driver would delay the logic too. Each
+# scan input that misses hold therefore gets a delay cell of its own first,
+# and the hold repair then grows only that branch. Returns the count.
+proc isolate_scan_hold {} {
+  set block [ord::get_db_block]
+  set isolated 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set scan_input [$inst findITerm SI]
+    set net [$scan_input getNet]
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads < 2} continue
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == SI"]
+    if {[get_property $pin slack_min] >= $::hold_margin_ps} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex $::hold_cells 0] -net [$net getName] -load_pins $pin \
+      -buffer_name "scan_hold_buffer_$isolated" -net_name "scan_hold_$isolated" \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr isolated
+  }
+  puts "scan inputs given a hold branch of their own: $isolated"
+  return $isolated
 }
 
 # Hold endpoints that repair_timing leaves behind (RSZ-0064) get a delay

@@ -119,36 +119,14 @@ report_clock_skew -setup -scenes ss > $out/reports/cts_skew.txt
 puts [exec cat $out/reports/cts_skew.txt]
 report_stage cts_before_repair
 
-# Hold on scan paths. Where a flop's output feeds logic as well as the next
-# scan input, a hold buffer at the driver would delay the logic too. Each
-# scan input that misses hold therefore gets a delay cell of its own first,
-# and the hold repair then grows only that branch.
-set isolated 0
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set scan_input [$inst findITerm SI]
-  set net [$scan_input getNet]
-  if {$net eq "NULL"} continue
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  if {$loads < 2} continue
-  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == SI"]
-  if {[get_property $pin slack_min] >= $hold_margin_ps} continue
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell [lindex $hold_cells 0] -net [$net getName] -load_pins $pin \
-    -buffer_name "scan_hold_buffer_$isolated" -net_name "scan_hold_$isolated" \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  incr isolated
-}
-puts "cts: $isolated scan inputs given a hold branch of their own"
-detailed_placement
-estimate_parasitics -placement
-
-# Timing repair at both corners
+# Setup repair at both corners. Hold waits for the global-route stage:
+# placement estimates put the tree's arrivals at 375 to 425 ps where its
+# routed wires gave 350 to 755, so hold buffers placed here are sized for
+# the wrong skew. On the release build they came to 10,530, and the
+# global-route stage then read -423.3 ps of setup and -180.8 ps of hold at FF
+# before any repair, against -281.1 and -238.5 on the same placement without
+# them (Clock tree on global routes, record 09).
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage cts] -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage cts] -verbose
 detailed_placement
 check_placement -verbose
 

@@ -84,9 +84,18 @@ foreach inst [$block getInsts] {
 global_route -start_incremental {*}$incremental_args
 repair_design
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 50 -verbose
+isolate_scan_hold
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
 detailed_placement
-global_route -end_incremental {*}$incremental_args -congestion_report_file $out/reports/grt_congestion_design.rpt
+global_route -end_incremental {*}$incremental_args
+estimate_parasitics -global_routing
+report_stage grt_repaired
+write_db $out/grt_repaired.odb
+
+# The incremental routes above may leave overflow (GRT-0115), so the whole
+# design is routed again from scratch for the detailed router's guides.
+# This route must end without overflow.
+global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt_congestion_design.rpt -verbose
 
 # ASAP7's technology LEF states no antenna rules, so this finds nothing
 # unless the rules change, but the repair stays in place for that case
