@@ -17,7 +17,11 @@ set hold_setup_margin_ps_by_stage {grt 20 eco 20}
 # Clock tree
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set balance_step_ps 20
+
+# One BUFx4 ahead of another takes 30.6 ps at SS (Liberty, 20 ps input slew,
+# smallest load). A step of 20 ps overshot the long branches by half their
+# shortfall, so that the balanced tree's late end went from 649 to 953 ps.
+set balance_step_ps 30
 set clock_buffer_distance_um 40
 
 # Clock repair on global routes: loads over 30 um from a driver whose

@@ -217,7 +217,8 @@ proc latest_below {net latest_name} {
 # given percentile of the leaves' mean arrivals. Each cell gets as many
 # delay buffers ahead of its input as its whole branch can take at the
 # given step, so that the delay sits as high in the tree as it can, and a
-# clock gate moves with its registers. Returns the target and the number of
+# clock gate moves with its registers. Counts round down, since a delay
+# added can't be taken back and a later round makes up the rest. Returns the target and the number of
 # buffers added.
 proc balance_tree {root percentile step_ps buffer tag {target ""}} {
   set block [ord::get_db_block]
@@ -246,7 +247,7 @@ proc balance_tree {root percentile step_ps buffer tag {target ""}} {
     foreach child [clock_children $net] {
       lassign $child input output
       set shortfall [expr {$target - $latest([$output getName]) - $delay}]
-      set count [expr {int(floor($shortfall / $step_ps + 0.25))}]
+      set count [expr {int(floor($shortfall / $step_ps))}]
       set inst [$input getInst]
       lassign [$inst getLocation] x y
       for {set i 0} {$i < $count} {incr i} {
