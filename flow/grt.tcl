@@ -36,6 +36,24 @@ report_stage grt_before_repair
 # router.
 set incremental_args {-congestion_iterations 10 -allow_congestion}
 
+# An incremental route is kept where it ends without overflow. A route of
+# the whole design sends new clock nets round the SRAMs with the other
+# nets: on the experiments' database, load_segment[120] was clocked at
+# 525 ps on the incremental routes and at 726 ps once everything was routed
+# again, and setup went from -4.6 to -218.6 ps. Where overflow is left,
+# which the router reports only by writing its congestion file, the whole
+# design is routed again, since the detailed router needs legal guides.
+proc end_incremental_route {tag} {
+  set report $::out/reports/grt_overflow_$tag.rpt
+  file delete -force $report
+  global_route -end_incremental {*}$::incremental_args -congestion_report_file $report
+  if {[file exists $report]} {
+    puts "grt: overflow after the incremental route of $tag, the whole design is routed again"
+    global_route -congestion_iterations 100 -congestion_report_file $::out/reports/grt_congestion_$tag.rpt -verbose
+  }
+  estimate_parasitics -global_routing
+}
+
 # Clock nets that cross or skirt the SRAMs come out far longer than the
 # tree builder's estimate, and their far loads see slow edges. Those loads
 # get a buffer of their own. The legalizer must have run once in the
@@ -44,8 +62,7 @@ detailed_placement
 global_route -start_incremental {*}$incremental_args
 split_slow_clock_nets $clock_slew_limit_ps $clock_split_distance_um [lindex $clock_buffers 0]
 detailed_placement
-global_route -end_incremental {*}$incremental_args
-estimate_parasitics -global_routing
+end_incremental_route split
 
 # Early branches are delayed towards the late ones, a round at a time. The
 # target is taken in the first round and kept, since it would otherwise
@@ -62,13 +79,13 @@ foreach round {1 2 3} {
     incr added $count
   }
   detailed_placement
-  global_route -end_incremental {*}$incremental_args
-  estimate_parasitics -global_routing
+  end_incremental_route balance_$round
   if {!$added} break
 }
 report_clock_latency -clocks {core_clk fab_clk} -scenes ss > $out/reports/grt_latency_ss.txt
 report_clock_skew -hold -scenes ff > $out/reports/grt_skew.txt
 report_stage grt_clock
+write_db $out/grt_clock.odb
 
 # New clock cells stay where they are, like the tree's own
 foreach inst [$block getInsts] {
@@ -80,22 +97,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Slew, capacitance, setup and hold on global-route parasitics
+# Slew, capacitance, setup and hold on global-route parasitics. Extracted
+# slews ran 1.23 times the global-route estimate at the 90th percentile on
+# the first routed database, so the slew repair keeps a margin.
 global_route -start_incremental {*}$incremental_args
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage grt] -repair_tns 50 -verbose
 isolate_scan_hold
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage grt] -verbose
 detailed_placement
-global_route -end_incremental {*}$incremental_args
-estimate_parasitics -global_routing
-report_stage grt_repaired
-write_db $out/grt_repaired.odb
-
-# The incremental routes above may leave overflow (GRT-0115), so the whole
-# design is routed again from scratch for the detailed router's guides.
-# This route must end without overflow.
-global_route -congestion_iterations 100 -congestion_report_file $out/reports/grt_congestion_design.rpt -verbose
+end_incremental_route repair
 
 # ASAP7's technology LEF states no antenna rules, so this finds nothing
 # unless the rules change, but the repair stays in place for that case
