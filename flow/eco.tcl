@@ -94,6 +94,10 @@ if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0} {
   exit
 }
 
+# Slew and capacitance on the extracted wires, ahead of timing, since the
+# estimates that the global-route stage repaired on ran below them
+repair_design
+
 # Repair. Setup repair works down the worst tenth of the failing endpoints,
 # and its iterations are capped, since the worst slack stopped moving after
 # 300 of them and the threshold swaps of its last phase gain most.
