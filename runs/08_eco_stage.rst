@@ -182,3 +182,87 @@ Weak points
   after routing (the router's own check peaked at 48 GB there). The
   detailed router's violation count must be 0, or the session fails before
   it writes anything.
+
+Failure checks on bad inputs
+----------------------------
+
+Each check of the two ECO sessions was fed an input made to fail it, with
+``scripts/eco_probe/run.sh``, which takes the routed database as its
+argument (here a copy of the release build's ``final.odb``) and works in
+``build/eco_probe``. The first session's checks ran on that database. The
+second session's checks ran on a small block of five cells, which
+``scripts/eco_probe/small_block.tcl`` floorplans, places and writes as
+``eco_repair.odb`` without wires, with the fault that ``PROBE_FAULT``
+names and a one-clock SDC of its own. A full detailed route of our block
+was never run. Without a fault, the small block passed every check of the
+second session and stopped only at the scan chain trace (``scan_in[0] is
+missing or unconnected``), since it has no chains. The whole run took
+5.5 minutes at a peak of 1.4 GB, 3 of them in the small block's route with
+the overlapping cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Error line
+     - Exit
+   * - parasitics (first session)
+     - no ``final.spef`` beside a fresh copy of ``final.odb``
+     - ``no parasitics extracted from .../eco_probe/final.odb``
+     - 1
+   * - parasitics (first session)
+     - a ``final.spef`` one hour older than the database
+     - ``no parasitics extracted from .../eco_probe/final.odb``
+     - 1
+   * - routed state after the wires of one net go (first session)
+     - the net at the worst hold endpoint (``_12439_``) marked special by
+       ``scripts/eco_probe/special_hold_net.tcl``, which the routed-design
+       test skips
+     - ``_12439_ lost its wires, yet the design still reads as routed``
+     - 1
+   * - detailed route failed (second session)
+     - an output folder without ``reports/``, so that the router can't
+       write its marker file
+     - ``detailed route failed: ODB-0269``, after ``[ERROR ODB-0269]
+       Unable to open .../reports/eco_drc.rpt to write markers``
+     - 1
+   * - routing violations remain (second session)
+     - one buffer placed on top of another, so that pins of two nets short
+     - ``2 routing violations remain, see .../reports/eco_drc.rpt``, two
+       M1 shorts after the 64 iterations
+     - 1
+   * - nets not routed (second session)
+     - a signal net with two pins marked special and left without wires,
+       which both routers skip
+     - ``unrouted net d`` and ``1 nets are not routed``
+     - 1
+
+Note that ``eco.tcl`` also takes sign-off's ``SS.spef`` and ``FF.spef``
+from ``build/signoff/trento_cse/parasitics``, which exist. They are newer
+than the release build's ``final.odb`` itself, so a copy that kept the
+database's time would have read them and passed. The probe's copy is
+newer than both, so they were skipped and the check was reached. The
+check compares file times only, so a newer SPEF of another database
+passes it too, and so did a header-only ``final.spef`` (the error on the
+routed state came after it).
+
+The error line of a failing session is printed on the console alone. The
+file written by ``-log``, which is the stage log that ``make`` keeps, ends
+at the last tool message before it, so the reason for a failed stage must
+be read from make's output.
+
+Two checks were not provoked:
+
+- The antenna check can't fail in this kit. The ASAP7 technology and cell
+  LEFs carry no antenna rules and the library has no antenna cell, so
+  ``check_antennas`` reports 0 net and 0 pin violations on every layout.
+- ``DRT-1231 names ... no connected pin``, and the third failed attempt
+  after DRT-1231, were not reached. The router raises DRT-1231 inside a
+  routing window when none of a pin's access points lies in it. On a port
+  it would name ``PIN/<port>``, which ``findITerm`` does not find, so the
+  check would fire. Two small inputs were tried without effect: a port of
+  the small block under obstructions on its layer and the layers beside
+  it (the route kept 5 to 15 violations and was stopped after 600 s) and
+  the same port moved down to M1 (routed cleanly). The one DRT-1231 seen
+  on our block came 15 minutes into the third pass of the full ECO route.
