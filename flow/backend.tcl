@@ -24,6 +24,14 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set balance_step_ps 30
 set clock_buffer_distance_um 40
 
+# Gates whose registers span more than 100 um get a clone for each 70 um.
+# The parser's six gates reached across the half-open SRAMs, and behind
+# u_parser.u_last_gate the registers were clocked 642 to 807 ps at global
+# route, 200 ps after the rest of the tree. With the clones the balanced
+# tree read 397 to 617 ps; with one clone for each 50 um, 393 to 662.
+set clock_gate_span_um 100
+set clock_gate_part_um 70
+
 # Clock repair on global routes: loads over 30 um from a driver whose
 # edge is slower than 80 ps at SS get a buffer, and early leaves are
 # delayed towards the 95th percentile
@@ -118,14 +126,16 @@ proc extract_corners {name} {
 # Hold on scan paths. Where a flop's output feeds logic as well as the next
 # scan input, a hold buffer at the driver would delay the logic too. Each
 # scan input that misses hold therefore gets a delay cell of its own first,
-# and the hold repair then grows only that branch. Returns the count.
+# and the hold repair then grows only that branch. The inputs are all read
+# before the first insertion, since each slack read after a netlist change
+# updates the timing of the design on global routes, and the scan on the
+# release build had not ended after 20 minutes. Returns the count.
 proc isolate_scan_hold {} {
   set block [ord::get_db_block]
-  set isolated 0
+  set short {}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set scan_input [$inst findITerm SI]
-    set net [$scan_input getNet]
+    set net [[$inst findITerm SI] getNet]
     if {$net eq "NULL"} continue
     set loads 0
     foreach iterm [$net getITerms] {
@@ -133,7 +143,13 @@ proc isolate_scan_hold {} {
     }
     if {$loads < 2} continue
     set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == SI"]
-    if {[get_property $pin slack_min] >= $::hold_margin_ps} continue
+    if {[get_property $pin slack_min] < $::hold_margin_ps} {
+      lappend short [list $inst $net $pin]
+    }
+  }
+  set isolated 0
+  foreach entry $short {
+    lassign $entry inst net pin
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell [lindex $::hold_cells 0] -net [$net getName] -load_pins $pin \
       -buffer_name "scan_hold_buffer_$isolated" -net_name "scan_hold_$isolated" \

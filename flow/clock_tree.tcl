@@ -264,3 +264,111 @@ proc balance_tree {root percentile step_ps buffer tag {target ""}} {
   puts [format "clock: %s balanced to %.1f ps, %d buffers" $root $target $added]
   list $target $added
 }
+
+# Clock gates whose registers spread wider than the limit are cloned, one
+# clone for each cluster of about the given size, on the gate's own clock,
+# enable and test-enable nets. The clusters come from k-means on the
+# registers' clock pins, and the original keeps the one nearest to it.
+# Returns the number of clones.
+proc clone_wide_gates {limit_um part_um} {
+  set block [ord::get_db_block]
+  set cloned 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    set points {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_location $iterm] x y
+      lappend sinks $iterm
+      lappend points [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lsort -real [lmap point $points {lindex $point 0}]]
+    set ys [lsort -real [lmap point $points {lindex $point 1}]]
+    set span [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+    if {$span <= $limit_um} continue
+    set parts [expr {int(ceil($span / $part_um))}]
+
+    # Seeds spread along x, then twenty rounds of k-means
+    set order [lsort -indices -real -index 0 $points]
+    set centres {}
+    for {set k 0} {$k < $parts} {incr k} {
+      lappend centres [lindex $points [lindex $order [expr {int(($k + 0.5) * [llength $points] / $parts)}]]]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set groups [lrepeat $parts {}]
+      set index 0
+      foreach point $points {
+        lassign $point x y
+        set best 0
+        set best_distance Inf
+        for {set k 0} {$k < $parts} {incr k} {
+          lassign [lindex $centres $k] centre_x centre_y
+          set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+          if {$distance < $best_distance} {
+            set best $k
+            set best_distance $distance
+          }
+        }
+        lset groups $best [concat [lindex $groups $best] $index]
+        incr index
+      }
+      for {set k 0} {$k < $parts} {incr k} {
+        set members [lindex $groups $k]
+        if {![llength $members]} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+          set sum_x [expr {$sum_x + [lindex $points $member 0]}]
+          set sum_y [expr {$sum_y + [lindex $points $member 1]}]
+        }
+        lset centres $k [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      }
+    }
+
+    lassign [$inst getLocation] gate_x gate_y
+    set gate_x [ord::dbu_to_microns $gate_x]
+    set gate_y [ord::dbu_to_microns $gate_y]
+    set keep 0
+    set keep_distance Inf
+    for {set k 0} {$k < $parts} {incr k} {
+      lassign [lindex $centres $k] centre_x centre_y
+      set distance [expr {abs($gate_x - $centre_x) + abs($gate_y - $centre_y)}]
+      if {$distance < $keep_distance} {
+        set keep $k
+        set keep_distance $distance
+      }
+    }
+
+    for {set k 0} {$k < $parts} {incr k} {
+      set members [lindex $groups $k]
+      if {$k == $keep || ![llength $members]} continue
+      set clone [odb::dbInst_create $block $master "clock_gate_clone_$cloned"]
+      lassign [lindex $centres $k] centre_x centre_y
+      $clone setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+      $clone setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          [$clone findITerm $pin] connect $net
+        }
+      }
+      set net [odb::dbNet_create $block "clock_gate_clone_clock_$cloned"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach member $members {
+        set iterm [lindex $sinks $member]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      puts [format "cts: %s cloned for %d of its %d registers at (%.0f, %.0f) um, span %.0f um" [$inst getName] \
+        [llength $members] [llength $sinks] $centre_x $centre_y $span]
+      incr cloned
+    }
+  }
+  return $cloned
+}

@@ -1,4 +1,4 @@
-# Clock tree, then setup and hold repair at both corners
+# Clock tree, then setup repair at both corners
 source flow/backend.tcl
 source flow/clock_tree.tcl
 read_stage $out/stitch.odb
@@ -23,6 +23,12 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Clock gates whose registers lie on both sides of the SRAMs
+puts "cts: [clone_wide_gates $clock_gate_span_um $clock_gate_part_um] clock gates cloned"
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
 
 # The tree's dummy loads are taken from the whole library, so SLVT is
 # barred while it is built
