@@ -186,3 +186,8 @@ stage has therefore not yet produced a database on the release build's
 tree, and nothing with the new tree has been routed in detail. Routing the
 clock nets once more from scratch after the balance, in place of
 incremental routes with overflow allowed, is the next thing to try.
+
+The sixth run, on the next commit, left no overflow and showed the same
+growth of the tree's late end, from 649 to 953 ps. The cause was the
+balance's step, not the overflow (`Clock-gate clones and the global-route
+stage on the release placement <10_gate_clones.rst>`_).

@@ -100,6 +100,14 @@ are estimates.
      - 0 at the first global route
      -
      - 10,519.5 cells
+   * - `Clock-gate clones and the global-route stage <10_gate_clones.rst>`_
+     - global route of the release build on acc185b, with clones, balance, and setup and hold repair
+     - -236.4 (global-route estimates)
+     - -3,050.3
+     - -22.5 (FF), -17.8 (SS)
+     - 0 (no whole route again needed)
+     -
+     - 10,648.9 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
