@@ -136,24 +136,24 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- Timing. The core_clk tree, built and balanced on placement estimates,
-  spread from 315 to 752 ps once routed, because a few of its nets cross the
-  SRAMs to far loads (the worst, `clknet_2_2_0_u_parser.last_clk`, reached
-  731 ps of slew at SS). That gave the setup and hold misses, the
-  port-register spread and the clock-pin slew above. The global-route stage
-  now splits such nets, balances the tree by branch on global-route
-  parasitics and repairs setup and hold there (`runs/09_clock_on_global_routes.rst`).
-  On the experiments' global route that took the arrivals to 425 to 525 ps
-  and setup to -1.7 ps with hold met, on global-route estimates. On the
-  release build's own tree the incremental routes first ran long in maze
-  routing, and once they were held to ten iterations with overflow allowed
-  (62e5bd9) they left overflow, and the balanced tree read 418 to 907 ps and
-  -646.1 ps setup, worse than before the split. No database built this way
-  has been routed or signed off, so the figures above still stand.
-- Data nets cross the macros too (835 slew misses at SS, the worst 1.6 ns on
-  a net from west of the free rings to the channel east of them), and the
-  global-route stage's `repair_design` left them. Why its estimates missed
-  them has not been looked into.
+- Timing. Record 07's core_clk tree, built and balanced on placement
+  estimates, spread from 315 to 752 ps once routed, because a few of its
+  nets cross the SRAMs to far loads. That gave the setup and hold misses,
+  the port-register spread and the clock-pin slew above. The tree stage now
+  clones the clock gates whose registers lie on both sides of the SRAMs and
+  repairs setup alone, and the global-route stage splits slow clock nets,
+  balances the tree and repairs slew, setup and hold on global-route
+  parasitics (`runs/10_gate_clones.rst`). On the release placement that
+  stage ended at -236.4 ps of setup and -22.5 ps of hold at FF, with
+  core_clk at 397 to 617 ps. The worst setup path goes through a delay cell
+  that hold repair put at the port `pt_in_data[0]`, after slew repair had
+  run, and the next ones through placement buffers on long wires.
+- Data nets cross the macros too (835 slew misses at SS in record 07, the
+  worst 1.6 ns). 197 of those pins were already over the limit on that
+  run's global-route estimates, and most of the rest were under it there by
+  less than the extracted slews' excess, 1.23 times the estimate at the
+  90th percentile. The global-route stage now repairs slew with a 20%
+  margin, and the ECO stage repairs it again on the extracted wires.
 - The ECO stage has not completed a round. Its first session now repairs
   the routed database without the tool errors of record 07: with the wires
   of one net taken off, the resizer keeps to placement estimates, and on
