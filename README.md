@@ -149,7 +149,7 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   that hold repair put at the port `pt_in_data[0]`, after slew repair had
   run, and the next ones through placement buffers on long wires.
 - Data nets cross the macros too (835 slew misses at SS in record 07, the
-  worst 1.6 ns). 197 of those pins were already over the limit on that
+  worst 1.6 ns). 189 of those pins were already over the limit on that
   run's global-route estimates, and most of the rest were under it there by
   less than the extracted slews' excess, 1.23 times the estimate at the
   90th percentile. The global-route stage now repairs slew with a 20%
