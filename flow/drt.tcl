@@ -1,6 +1,6 @@
 # Detailed route
 source flow/backend.tcl
-read_stage $out/grt.odb
+read_stage $out/recover.odb
 set ::clock_tree_built 1
 read_constraints
 

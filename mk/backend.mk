@@ -9,10 +9,11 @@ BACKEND = /usr/bin/time -f "elapsed %e s, peak memory %M KB" -o $(LOGS)/$(1).tim
 STREAM = $(PYTHON_EXE) flow/stream_gds.py --platform $(PLATFORM) --def $(FLOW)/final.def --top trento_cse \
 	--macros fakeram_256x128 fakeram7_2048x39 fakeram7_64x256 --gds $(FLOW)/final.gds --png $(FLOW)/reports/final.png
 
-.PHONY: stitch cts grt route finish eco final backend-summary
+.PHONY: stitch cts grt recover route finish eco final backend-summary
 stitch: $(FLOW)/stitch.odb
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
+recover: $(FLOW)/recover.odb
 route: $(FLOW)/route.odb
 finish: $(FLOW)/finish.odb
 eco: $(FLOW)/reports/eco.txt
@@ -40,9 +41,16 @@ $(STAMPS)/grt.sha: $(FLOW)/cts.odb FORCE
 $(FLOW)/grt.odb: $(STAMPS)/grt.sha
 	$(call BACKEND,grt,grt)
 
+# Slew and setup again after hold repair
+$(STAMPS)/recover.sha: $(FLOW)/grt.odb FORCE
+	@$(STAMP) $(FLOW)/grt.odb flow/recover.tcl $(BACKEND_COMMON)
+
+$(FLOW)/recover.odb: $(STAMPS)/recover.sha
+	$(call BACKEND,recover,recover)
+
 # Detailed route
-$(STAMPS)/route.sha: $(FLOW)/grt.odb FORCE
-	@$(STAMP) $(FLOW)/grt.odb flow/drt.tcl $(BACKEND_COMMON)
+$(STAMPS)/route.sha: $(FLOW)/recover.odb FORCE
+	@$(STAMP) $(FLOW)/recover.odb flow/drt.tcl $(BACKEND_COMMON)
 
 $(FLOW)/route.odb: $(STAMPS)/route.sha
 	$(call BACKEND,drt,drt)

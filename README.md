@@ -80,7 +80,7 @@ floorplan and scan target check with its planted faults. It takes about
 Stages of the flow, each saving a database under `build/flow/` and rerun
 when the content of its inputs changes:
 
-    make synth floorplan pdn ir gplace place stitch cts grt route finish eco
+    make synth floorplan pdn ir gplace place stitch cts grt recover route finish eco
 
 The whole sign-off, from a clean checkout to GDS, is
 
