@@ -166,3 +166,34 @@ the port, whose HB4xp67 drives the wire across to the register and takes
 345.6 ps. Slew repair runs ahead of hold repair, so it does not see such a
 cell. The next paths, at -118.8 and -116.6 ps, are register paths with a
 placement buffer driving a long wire (227.4 ps on ``place5719``).
+
+Repair again after hold repair
+------------------------------
+
+A new stage after global route reads the stage's database, runs slew
+repair with the same margin, setup repair, and a hold repair capped at 500
+iterations, and keeps its incremental route where it leaves no overflow
+(``flow/recover.tcl``, 72deef4). On the release build
+it took 205 s on 8 threads, and no overflow was left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold SS, FF (ps)
+     - Cells
+   * - the global-route stage's database, read back from its guides
+     - -243.9
+     - +7.7
+     - -17.8, -22.5
+     - 75,268
+   * - slew, setup and hold repair (1,108 delay cells, RSZ-0064)
+     - -38.9
+     - +70.4
+     - +13.9, -5.2
+     - 76,498 (21,300 buffers, 2.2 % SLVT), 10,786.2 um2
+
+The worst setup paths left run from ``u_parser.edge_beat[16]`` to
+``u_parser.g_stage[0].held[458]`` and its neighbours, at -38.9 ps.

@@ -108,6 +108,14 @@ are estimates.
      - 0 (no whole route again needed)
      -
      - 10,648.9 cells
+   * - `Clock-gate clones and the global-route stage <10_gate_clones.rst>`_, repair again after hold repair
+     - slew, setup and hold repair on 72deef4
+     - -38.9 (global-route estimates)
+     - -1,483.6
+     - -5.2 (FF), +13.9 (SS)
+     - 0
+     -
+     - 10,786.2 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
