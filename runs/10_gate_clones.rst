@@ -197,3 +197,13 @@ it took 205 s on 8 threads, and no overflow was left:
 
 The worst setup paths left run from ``u_parser.edge_beat[16]`` to
 ``u_parser.g_stage[0].held[458]`` and its neighbours, at -38.9 ps.
+
+Detailed route
+--------------
+
+The detailed route of that database on 8 threads (peak 33.9 GB so far)
+went from 41,376 violations after its first pass to 9,783, 7,956, 919 and
+228, then to 15 after 14 passes, 4 after 17 and 1 after 37. Passes with a
+single violation left took about three minutes each, against one minute
+before, and the route was still running at pass 42 of 64 when this was
+written.
