@@ -145,9 +145,12 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   balances the tree and repairs slew, setup and hold on global-route
   parasitics (`runs/10_gate_clones.rst`). On the release placement that
   stage ended at -236.4 ps of setup and -22.5 ps of hold at FF, with
-  core_clk at 397 to 617 ps. The worst setup path goes through a delay cell
-  that hold repair put at the port `pt_in_data[0]`, after slew repair had
-  run, and the next ones through placement buffers on long wires.
+  core_clk at 397 to 617 ps. Its worst setup path went through a delay
+  cell that hold repair put at the port `pt_in_data[0]`, after slew repair
+  had run, so a stage after it (`make recover`) repairs slew, setup and hold
+  again, which left -38.9 ps of setup and -5.2 ps of hold at FF on those
+  routes. That database has not yet been through a full detailed route and
+  sign-off, so the figures above are still record 07's.
 - Data nets cross the macros too (835 slew misses at SS in record 07, the
   worst 1.6 ns). 189 of those pins were already over the limit on that
   run's global-route estimates, and most of the rest were under it there by
