@@ -201,9 +201,13 @@ The worst setup paths left run from ``u_parser.edge_beat[16]`` to
 Detailed route
 --------------
 
-The detailed route of that database on 8 threads (peak 33.9 GB so far)
-went from 41,376 violations after its first pass to 9,783, 7,956, 919 and
-228, then to 15 after 14 passes, 4 after 17 and 1 after 37. Passes with a
-single violation left took about three minutes each, against one minute
-before, and the route was still running at pass 42 of 64 when this was
-written.
+The detailed route of that database on 8 threads (peak 33.9 GB) went from
+41,376 violations after its first pass to 9,783, 7,956, 919 and 228, then
+to 15 after 14 passes, 4 after 17 and 1 after 37, a short on M2. The
+passes that followed could not remove it, and took from 4 s to 20.8
+minutes each, against one to two minutes before. After 2 hours 19 minutes,
+in its 43rd pass of 64, the route was stopped so that the session's
+records could be written, and it wrote no database. Nothing of this build
+has therefore been finished, streamed or signed off. The next route needs
+either the short's location (the router writes its report only at the
+end) or a cap on the passes, with the short then left to the ECO round.

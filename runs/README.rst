@@ -116,6 +116,14 @@ are estimates.
      - 0
      -
      - 10,786.2 cells
+   * - `Clock-gate clones and the global-route stage <10_gate_clones.rst>`_, detailed route
+     - detailed route stopped in its 43rd pass, no database written
+     -
+     -
+     -
+     -
+     - 1 (a short on M2) from pass 37 on
+     -
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of

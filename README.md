@@ -149,8 +149,10 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   cell that hold repair put at the port `pt_in_data[0]`, after slew repair
   had run, so a stage after it (`make recover`) repairs slew, setup and hold
   again, which left -38.9 ps of setup and -5.2 ps of hold at FF on those
-  routes. That database has not yet been through a full detailed route and
-  sign-off, so the figures above are still record 07's.
+  routes. Its detailed route came down to one short on M2 by the 37th
+  pass, and later passes, of up to 21 minutes each, did not remove it. The
+  route was stopped in its 43rd pass without a database, so nothing of this
+  build has been signed off, and the figures above are still record 07's.
 - Data nets cross the macros too (835 slew misses at SS in record 07, the
   worst 1.6 ns). 189 of those pins were already over the limit on that
   run's global-route estimates, and most of the rest were under it there by
