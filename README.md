@@ -99,8 +99,9 @@ then the team's own checks of what the command does not judge:
 
 Each of them fails on a missing input or an unparsed line, and each has been
 seen to fail on planted faults (`make own-check-faults`). The target fails
-when the command's verdict is FAIL or any own check fails. It takes about
-five hours or more on 15 cores, most of it in the global-route stage (107 minutes in record 10) and in detailed routing (over 139 minutes there).
+when the command's verdict is FAIL or any own check fails. It takes five
+hours or more on 15 cores, most of it in the global-route stage (107
+minutes in record 10) and in detailed routing (over 139 minutes there).
 
 `build/` may be a link to a folder elsewhere. Nothing built is committed.
 
