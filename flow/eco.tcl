@@ -98,11 +98,21 @@ if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0} {
 # estimates that the global-route stage repaired on ran below them
 repair_design
 
-# Repair. Setup repair works down the worst tenth of the failing endpoints,
-# and its iterations are capped, since the worst slack stopped moving after
-# 300 of them and the threshold swaps of its last phase gain most.
-repair_timing -setup -setup_margin [dict get $setup_margin_ps_by_stage eco] -repair_tns 10 \
-  -max_iterations 600 -verbose
+# Setup repair in two passes that change few wires. Threshold swaps first:
+# the LVT and SLVT views share a footprint and pins, so a swapped cell keeps
+# its wires. On record 07's routed database these swaps alone took setup at
+# SS from -483.7 to -180.7 ps in 182 s, with SLVT going from 0.5 to 3.9 % of
+# the cells. Upsizing, which changes the pins and so the wires of the nets on
+# a resized cell, then took it to -122.0 ps in 116 s. Buffering and cloning,
+# which add cells and nets to route, are left out: the first round that
+# allowed them changed 18 % of the nets, which then cost as long to route
+# as the whole block (runs record 08).
+set setup_margin [dict get $setup_margin_ps_by_stage eco]
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -repair_tns 100 \
+  -max_iterations 2000 -verbose
+report_stage eco_vt_swap
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup" -repair_tns 100 \
+  -max_iterations 2000 -verbose
 repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_setup_margin_ps_by_stage eco] \
   -verbose
 
