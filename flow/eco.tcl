@@ -56,6 +56,57 @@ foreach inst [$block getInsts] {
 # estimate and the repair stops it (EST-0104)
 remove_fillers
 
+# Port buffers. Sign-off wants a buffer or pad at every port that switches,
+# and the stages' setup repair takes buffers off ports on critical paths. A
+# port that feeds, or is driven by, any other cell gets a buffer of its own
+# beside its pin. Inverters and delay cells count as buffers.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::buffer_cell 0]]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal]) && ![is_buffer [$iterm getInst]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} continue
+
+    # The port keeps its net, and the cells move to a new one behind the
+    # buffer, so that the netlist's port names stay on the port nets
+    set cell_net [odb::dbNet_create $block "port_buffer_net_$added"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $cell_net
+    }
+    set buffer [odb::dbInst_create $block $master "port_buffer_$added"]
+    if {$input} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $cell_net
+    } else {
+      [$buffer findITerm A] connect $cell_net
+      [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: port [$bterm getName] ([string tolower [$bterm getIoType]]) buffered"
+    incr added
+  }
+  return $added
+}
+set port_buffers [buffer_bare_ports]
+
 # repair_timing estimates the nets that it changes from global routes as
 # soon as every net has wires (design_is_routed), and this database has no
 # global routes. With a global route run first it stops on RSZ-0074 for a
@@ -88,15 +139,46 @@ set start_figures [list [corner_slack ss max] [corner_slack ff min]]
 lassign [corner_slack ss max] setup_wns
 lassign [corner_slack ss min] slow_hold_wns
 lassign [corner_slack ff min] fast_hold_wns
-if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0} {
+
+# Nets that the detailed route left in violation, which the route stage
+# stops after a fixed count of passes. Their wires go with the changed nets'.
+proc route_violation_nets {report} {
+  if {![file exists $report]} {
+    error "no detailed-route report $report"
+  }
+  set block [ord::get_db_block]
+  set names {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {\\ {}} $name]
+      }
+      if {[$block findNet $name] eq "NULL"} {
+        error "$report names net $source, which the block does not have"
+      }
+      lappend names $name
+    }
+  }
+  close $channel
+  lsort -unique $names
+}
+set violation_nets [route_violation_nets $out/reports/drt_drc.rpt]
+puts "eco: [llength $violation_nets] nets in routing violations: [join $violation_nets { }]"
+
+if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && ![llength $violation_nets] && !$port_buffers} {
   puts "eco: no violations, the database stays as it is"
   file copy -force $out/reports/eco_start.txt $out/reports/eco.txt
   exit
 }
 
 # Slew and capacitance on the extracted wires, ahead of timing, since the
-# estimates that the global-route stage repaired on ran below them
-repair_design
+# estimates that the global-route stage repaired on ran below them. Sign-off
+# found 39 pins over Liberty's slew limit at SS on record 11's database
+# where the flow's own extraction found 4, hence the margin.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Setup repair in two passes that change few wires. Threshold swaps first:
 # the LVT and SLVT views share a footprint and pins, so a swapped cell keeps
@@ -215,6 +297,9 @@ foreach net [$block getNets] {
     dict set touched [$net getName] 1
   }
 }
+foreach name $violation_nets {
+  dict set touched $name 1
+}
 
 # Wires of those nets go
 set rerouted 0
@@ -234,7 +319,7 @@ write_db $out/eco_repair.odb
 # report.
 report_stage eco_repair
 set channel [open $out/reports/eco_changes.txt w]
-puts $channel "cells added   $added ($mended at hold endpoints left by the repair), resized $resized, removed $removed"
+puts $channel "cells added   $added ($mended at hold endpoints left by the repair, $port_buffers at ports), resized $resized, removed $removed"
 puts $channel "cells swapped $swapped in threshold, moved $moved, reconnected $reconnected"
 puts $channel "nets routed   $rerouted"
 puts $channel "parasitics    [join [lsort -unique [dict values $spefs]] { and }], placement estimates for changed nets"
