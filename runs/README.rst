@@ -124,6 +124,22 @@ are estimates.
      -
      - 1 (a short on M2) from pass 37 on
      -
+   * - `Detailed route, finish and sign-off of the cloned tree <11_route_and_signoff.rst>`_, detailed route and finish
+     - 41 passes (c3bd88d), fill, GDS
+     - -79.6 (flow's extraction)
+     - -4,920.7
+     - -9.3 (FF), +1.1 (SS)
+     -
+     - 1 (the M2 short)
+     - 10,786.2 cells
+   * - `Detailed route, finish and sign-off of the cloned tree <11_route_and_signoff.rst>`_, sign-off of the finish database
+     - SIGNOFF FAIL: routing and lvs (the short), record; open: slack, clocks, electrical
+     - -79.6 (func, SS)
+     - -5,025
+     - -9.3 (FF), -0.6 (TT)
+     -
+     - 1 short
+     - 10,786 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of

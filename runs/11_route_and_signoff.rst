@@ -1,0 +1,198 @@
+Detailed route, finish and sign-off of the cloned tree
+======================================================
+
+This record carries the release build of record 10 (clock-gate clones,
+global-route stage and recover stage, 76,498 cells) through detailed
+routing, the finish stage and a full sign-off run, then through the ECO
+stage and a second sign-off run. All stages ran in the release build's
+folder on 8 threads, the ECO stage on 4.
+
+Detailed route
+--------------
+
+Record 10's route of the same database reached one short on M2 by its 37th
+pass and could not clear it in passes of up to 21 minutes each. The route
+stage now stops after 41 passes and writes its database with what is left
+(c3bd88d); the ECO stage takes the nets of any remaining violation off and
+routes them again. At a fixed thread count the router repeats itself, and
+the counts matched record 10's pass for pass::
+
+    41376 9783 7956 919 228 129 117 110 77 53 35 15 15 5 5 5 4 ... 2 1 1 1 1
+    [INFO DRT-0267] cpu time = 08:39:04, elapsed time = 01:36:22, memory = 28798.41 (MB), peak = 33961.94 (MB)
+
+The stage took 6,146 s at a peak of 34.8 GB, with 861,271 um of wire and
+888,606 vias. The one violation left::
+
+    violation type: Short
+        srcs: net:u_parser.edge_beat\[547\] net:net15159
+        bbox = (98.1850, 4.3920) - (98.2670, 4.4100) on Layer M2
+
+On the flow's own extraction of the routed wires the stage reads:
+
+.. list-table:: Route stage, OpenROAD extraction (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - SS
+     - -79.6
+     - -4,920.7
+     - +1.1
+   * - FF
+     - +65.4
+     - 0
+     - -9.3
+
+The worst setup path runs from ``u_parser.edge_beat[16]`` to
+``u_parser.g_stage[0].held[467]``, the path that led at global route too
+(-38.9 ps there). Routed wires cost it about 40 ps. The finish stage took
+232 s and streamed the GDS.
+
+Sign-off of the finish stage's database
+---------------------------------------
+
+``make signoff-command`` on f1e4a5d's checkout, on the finish stage's
+database. This is the first routed sign-off since record 07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record 07
+     - This run
+   * - Setup, func, SS
+     - -483.7 ps, 2,600 endpoints
+     - -79.6 ps, 180 of 26,088 endpoints (u_parser.edge_beat[16] to g_stage[0].held[467])
+   * - Setup, func, TT and FF
+     - -268.9 and -213.3 ps
+     - +24.1 and +57.9 ps
+   * - Hold, FF (both modes)
+     - -301.8 ps
+     - -9.3 ps, 19 endpoints (load_segment[268] to engine_message[1356])
+   * - Hold, TT and SS
+     - -296.2 and -294.1 ps
+     - -0.6 ps at TT (2 endpoints), +1.1 ps at SS
+   * - Port registers from the mean, core_clk (limit 45.45 ps)
+     - 107 ps at SS, 1,696 of 2,757 over
+     - 58.7 ps at SS and 46.4 ps at TT, 1 register over (ctx_data[455]); 39.3 ps at FF
+   * - Clock-pin slew at TT (limit 60 ps)
+     - 189.5 ps, 71 pins over
+     - 75.5 ps, 42 of 12,494 pins over (u_result.context_held[348])
+   * - Slew at SS
+     - 835 pins over, worst 1.617 ns
+     - 39 pins over, worst 346.2 ps against 320 ps (_52539_/A3)
+   * - Ports without a buffer
+     - (not judged then)
+     - 19 ports
+   * - Routing and LVS
+     - clean
+     - the one short above
+   * - Static IR drop
+     - 1.05 %
+     - 1.01 % VSS, 1.00 % VDD at 51.7 mW
+   * - Wire
+     - 979,669 um
+     - 861,271 um
+   * - Equivalence
+     - passed
+     - passed, with the six clock-gate clones (12,494 registers' clocks proved)
+
+The verdict was SIGNOFF FAIL: 23 passed; failed: routing, lvs, record;
+open: slack, clocks, electrical. ``record`` failed because setup, hold and
+wire length moved from record 07's figures in ``runs/signoff.csv``.
+
+The electrical check now asks for a buffer or pad at each port that
+switches. Nineteen ports met logic directly: the AHB address, select,
+ready and transfer-type inputs behind an AND3, the two resets and
+``ctx_ready`` and ``synack_tready``, and five ``scan_out`` ports driven by
+their chains' last flops. Setup repair at the stages after placement
+removes buffers on critical paths, port buffers among them.
+
+Own checks on the same database (``make own-checks``, run beside the
+command): the scan shift passed on all eight chains (12,494 flops, 0
+mismatches), the four-state check passed on the RTL and the final netlist
+and caught its three planted faults, and SLVT stood at 2.19 %. The clock
+check found core_clk at SS from 231.9 to 355.9 ps, mean 288.6 ps, which
+meets the aim of 270 to 330 ps, with port registers spread 73.4 ps against
+the aim of under 30 ps. The IR check failed on its inputs, since it ran
+before the command had written its report. Run again afterwards, it
+passed: at 1.25 times the workload's 51.72 mW (64.65 mW, 27.50 mW of it the
+SRAM estimate) the worst drop was 8.98 mV (1.28 %) on VDD and 9.02 mV
+(1.29 %) on VSS, against 3 %.
+
+ECO stage
+---------
+
+Record 08's round changed 18 % of the nets and cost as much routing as the
+whole block. Two changes keep it small:
+
+- Setup repair now swaps threshold first and upsizes second, and neither
+  buffers nor clones (f1e4a5d). An LVT cell and its SLVT twin share a
+  footprint and pins, so a swap keeps every wire. On record 07's database
+  (4 threads) the swaps alone took setup at SS from -483.7 to -180.7 ps in
+  182 s, SLVT from 0.5 to 3.9 %; upsizing then took it to -122.0 ps.
+- Each port that feeds, or is driven by, a cell other than a buffer,
+  inverter or delay cell gets a BUFx2 beside its pin, and the nets of the
+  route stage's remaining violations lose their wires, so that the round
+  routes them again (214b41b). The slew repair on the extracted wires has a
+  10 % margin.
+
+The round's first session on this database, with sign-off's parasitics,
+took 204 s:
+
+.. list-table:: ECO round, sign-off's extraction with placement estimates for changed nets (ps)
+   :header-rows: 1
+
+   * - Step
+     - Setup SS
+     - Hold FF
+     - Cells
+   * - start
+     - -79.6
+     - -9.3
+     - 76,518 (20 port buffers)
+   * - slew repair, threshold swaps
+     - -32.8
+     - -9.3
+     - 76,544
+   * - upsizing, hold repair
+     - -26.4
+     - +10.0
+     - 76,955
+
+It added 457 cells (20 at ports), resized 18 and swapped 36, and left
+3,846 nets to route.
+
+The second session took 3,974 s at a peak of 33.6 GB. Its global route of
+the 3,846 nets ended with no overflow (2.03 % usage; like record 08's, it
+does not charge the wires that stay). The detailed route spent 8.0 minutes
+on pin access and then converged in seven passes, which on 4 threads took
+22.3, 20.7, 4.6, 2.9, 0.5, 0.2 and 3.2 minutes::
+
+    violations by pass: 13209 1034 642 41 4 4 0
+
+No pin lost its access point (DRT-1231) and no antenna was left. On the
+flow's extraction of the result:
+
+.. list-table:: After the ECO round, OpenROAD extraction (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+   * - SS
+     - -33.6
+     - -371.9
+     - +12.0
+   * - FF
+     - +66.6
+     - 0
+     - +3.3
+
+Routed wires on the changed nets cost the worst path 7.2 ps against the
+session's placement estimates. The stage wrote 76,955 cells and
+10,834.1 um2, SLVT at 2.2 %. ``11_final.png`` is the ECO stage's layout,
+drawn from its GDS by ``flow/stream_gds.py``.
