@@ -196,3 +196,80 @@ Routed wires on the changed nets cost the worst path 7.2 ps against the
 session's placement estimates. The stage wrote 76,955 cells and
 10,834.1 um2, SLVT at 2.2 %. ``11_final.png`` is the ECO stage's layout,
 drawn from its GDS by ``flow/stream_gds.py``.
+
+Sign-off of the ECO stage's database
+------------------------------------
+
+``signoff run signoff/trento_cse.toml --record`` on 214b41b's checkout, on
+the ECO stage's database, wrote ``runs/signoff.csv`` afresh (so ``record``
+reads N/A in this run) and ended::
+
+    SIGNOFF OPEN trento_cse (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Finish database
+     - ECO database
+   * - Setup, func, SS
+     - -79.6 ps, 180 endpoints, -5,025 ps in all
+     - -33.6 ps, 45 of 26,088 endpoints, -417.8 ps in all
+   * - Setup, func, TT and FF
+     - +24.1, +57.9 ps
+     - +26.7, +59.0 ps
+   * - Setup, shift, SS
+     - +351.4 ps
+     - +331.7 ps
+   * - Hold, worst over modes
+     - -9.3 ps at FF (19 endpoints), -0.6 ps at TT
+     - +3.0 ps at FF (an output), +12.0 ps at SS, +12.8 ps at TT
+   * - Port registers from the mean, core_clk
+     - 58.7 ps SS, 46.4 ps TT, 39.3 ps FF
+     - 59.2 ps SS, 46.9 ps TT, 39.7 ps FF (ctx_data[455] alone over 45.45 ps)
+   * - Clock-pin slew at TT
+     - 75.5 ps, 42 pins over 60 ps
+     - 73.6 ps, 48 pins over
+   * - Slew over Liberty's limit
+     - 39 pins SS, 21 TT, 39 FF
+     - 45 pins SS, 8 TT, 47 FF (worst 368 ps at engine_message[628]/D)
+   * - Ports without a buffer
+     - 19
+     - 0
+   * - Routing, LVS, DRC
+     - one short
+     - clean; DRC's deck on 95 of 475 windows, 16 stock rules not judged
+   * - Static IR drop at the workload
+     - 1.01 % VSS, 1.00 % VDD
+     - 1.01 % VSS, 1.00 % VDD at 51.73 mW
+   * - Cells, wire
+     - 10,786 um2, 861,271 um
+     - 10,834 um2, 864,474 um
+
+The worst setup path now launches from ``g_engine[3].u_siphash.step[4]``,
+whose clock arrives at 510.8 ps against 451.7 ps at the capturing
+``v3[10]``, and its data runs through two wide nets: ``_80469_``
+(AND2x2, 32 loads, 189.8 ps) and ``_80657_`` (INVx1, 12 loads,
+189.2 ps). Upsizing did not reach them, and the round buffers nothing.
+
+The own checks on the ECO's database passed: the scan shift on all eight
+chains (12,494 flops, 0 mismatches), the four-state check, SLVT at 2.24 %,
+the clock-tree check's bars (insertion at SS 231.9 to 355.9 ps, mean
+288.6 ps, met; port registers spread 73.4 ps at SS against the aim of
+30 ps, missed), and the IR check at 1.25 times 51.73 mW (64.67 mW).
+
+Weak points
+-----------
+
+- The clock-tree check and sign-off disagree. On the same database the
+  check puts core_clk's port registers at 253.9 to 327.4 ps at SS, where
+  sign-off puts them at a mean of 482 ps, and the check's worst clock-pin
+  slew at a register is 20.5 ps at SS, where sign-off reads 73.6 ps at TT.
+  Sign-off's path above shows 57 ps at the clock port and four BUFx16f
+  delay buffers ahead of the register tree; the cause of the gap was not
+  found.
+- The ECO round's global route counts only the nets that it routes, as in
+  record 08. It converged here because the round changed 5 % of the nets.
+- The round reads sign-off's SPEF after it has buffered the ports, so the
+  timer warns (STA-1651) that the moved pins are not on their old nets, and
+  those few nets are timed on partial parasitics in the first session.
