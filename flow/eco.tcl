@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # Port buffers. Sign-off wants a buffer or pad at every port that switches,
-# and the stages' setup repair takes buffers off ports on critical paths. A
+# and synthesis wires some ports straight to their logic. A
 # port that feeds, or is driven by, any other cell gets a buffer of its own
 # beside its pin. Inverters and delay cells count as buffers.
 proc is_buffer {inst} {

@@ -107,8 +107,10 @@ The electrical check now asks for a buffer or pad at each port that
 switches. Nineteen ports met logic directly: the AHB address, select,
 ready and transfer-type inputs behind an AND3, the two resets and
 ``ctx_ready`` and ``synack_tready``, and five ``scan_out`` ports driven by
-their chains' last flops. Setup repair at the stages after placement
-removes buffers on critical paths, port buffers among them.
+their chains' last flops. Synthesis had wired these ports straight to
+their logic, and no stage of the flow buffers ports. (The message of
+214b41b blames setup repair for taking port buffers off; the synthesised
+netlist shows that they were never there.)
 
 Own checks on the same database (``make own-checks``, run beside the
 command): the scan shift passed on all eight chains (12,494 flops, 0
@@ -257,6 +259,12 @@ chains (12,494 flops, 0 mismatches), the four-state check, SLVT at 2.24 %,
 the clock-tree check's bars (insertion at SS 231.9 to 355.9 ps, mean
 288.6 ps, met; port registers spread 73.4 ps at SS against the aim of
 30 ps, missed), and the IR check at 1.25 times 51.73 mW (64.67 mW).
+
+The new check of the route stage's report was fed two bad inputs, each in
+a session of its own on a copy of the finish database (2 threads): with no
+report the session stopped with ``no detailed-route report .../drt_drc.rpt``,
+and with a report that names a net the block lacks it stopped with
+``... names net net:no_such_net, which the block does not have``.
 
 Weak points
 -----------

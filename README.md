@@ -11,55 +11,59 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse: cells, SRAMs and the clock nets](runs/route.png)
+![Routed trento_cse after the ECO stage: cells, SRAMs and wires](runs/11_final.png)
 
-The block is **not signed off**. It has been built from a clean checkout
-through detailed routing, fill and the GDS, and that GDS has been through a
-full `signoff run` in both modes (`runs/07_first_route.rst`). Every check of
-the netlist and the layout passes: the bench on the final netlist,
-equivalence, crossings, routing with no DRC violation, DRC, LVS, the power
-grid and IR drop (antenna is not applicable, since the kit states no antenna
-rules). Timing does not: the core_clk tree spreads from
-315 to 752 ps on routed wires, where clock nets cross the SRAMs, and setup
-misses by 484 ps at SS and hold by 302 ps at FF.
+The block is **not signed off**. The release build has been taken from a
+clean checkout's placement through the clock tree, global and detailed
+routing, fill, the GDS and a scripted ECO round on the routed database, and
+that database has been through a full `signoff run` in both modes
+(`runs/11_route_and_signoff.rst`). The verdict is SIGNOFF OPEN: 25 checks
+pass, among them the bench on the final netlist, equivalence (with the
+cloned clock gates), crossings, routing and LVS with no violation, DRC,
+power, the grid and IR drop, and three stay open, each in
+`signoff/pending`:
 
-Since that run the global-route stage repairs and balances the clock tree on
-global-route parasitics and repairs setup and hold there
-(`runs/09_clock_on_global_routes.rst`), and the ECO stage repairs the routed
-database in two sessions (`runs/08_eco_stage.rst`). Neither has yet been
-carried through detailed routing and sign-off, so the figures below are
-still those of the first routed database. The open items are listed below
-and in `signoff/pending`.
+- slack: setup misses by 33.6 ps at SS on 45 of 26,088 endpoints; hold
+  is met at every corner in both modes;
+- clocks: one port register, `ctx_data[455]`, sits 59.2 ps from the mean
+  clock arrival at SS against 45.45 ps, and 48 clock pins exceed 60 ps of
+  slew at TT (73.6 ps at worst);
+- electrical: 45 pins exceed Liberty's slew limit at SS (368 ps against
+  320 ps at worst).
 
 ## Targets and results
 
 Unless named otherwise, figures come from the full `signoff run` of the
-database and GDS that `make signoff` built in a clean clone of commit
-1e06030, before the ECO stage (`runs/07_first_route.rst`). Timing is on
-sign-off's extraction with the SDC's 5% OCV derates and uncertainty, and
-rests on the typical-only fakeram views derated by 10%. SRAM power is the
-specification's estimate, so power and IR drop are estimates too.
+ECO stage's database and GDS, built in the release build's folder by the
+flow of 214b41b (later commits change only comments and documents) and
+judged on that checkout (`runs/11_route_and_signoff.rst`). The first
+routed sign-off, of another tree, is `runs/07_first_route.rst`.
+Timing is on sign-off's extraction with the SDC's 5% OCV derates and
+uncertainty, and rests on the typical-only fakeram views derated by 10%.
+SRAM power is the specification's estimate, so power and IR drop are
+estimates too.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup, func | 0 ps | -483.7 ps at SS, -268.9 at TT, -213.3 at FF | sign-off run |
-| Hold, func | 0 ps | -294.1 ps at SS, -296.2 at TT, -301.8 at FF | sign-off run |
-| Setup and hold, shift | 0 ps | setup +433.8 ps at SS; hold as in func | sign-off run |
-| Port registers near the mean clock arrival | 45 ps (5% of the period) at every corner | 107 ps at SS, 98 at TT, 91 at FF | sign-off run |
-| Clock-pin slew at TT | 60 ps | 189.5 ps, 71 of 12,494 pins over | sign-off run |
-| Slew and capacitance | Liberty's | 835 pins over the slew limit at SS, one over the capacitance limit | sign-off run |
-| Insertion delay, core_clk at SS | near 300 ps (aim) | mean 411 ps, 327 to 719 ps; port registers 334 to 519 ps | `make check-clock-tree` on the same database |
-| Static IR drop | 2.4% at the workload's power | 1.05% (7.4 mV) at 52.4 mW | sign-off run |
-| Static IR drop at 1.25 x the workload's power | 3% | 1.35% VDD, 1.24% VSS at 65.5 mW (27.5 mW of it the SRAM estimate) | `make check-ir` on the same database |
+| Setup, func | 0 ps | -33.6 ps at SS (45 endpoints), +26.7 at TT, +59.0 at FF | sign-off run |
+| Hold, func and shift | 0 ps | +12.0 ps at SS, +12.8 at TT, +3.0 at FF | sign-off run |
+| Setup, shift | 0 ps | +331.7 ps at SS | sign-off run |
+| Port registers near the mean clock arrival | 45 ps (5% of the period) at every corner | 59.2 ps at SS, 46.9 at TT, 39.7 at FF; one register of 2,757 over | sign-off run |
+| Clock-pin slew at TT | 60 ps | 73.6 ps, 48 of 12,494 pins over | sign-off run |
+| Slew and capacitance | Liberty's | 45 pins over the slew limit at SS, 8 at TT, 47 at FF; capacitance met | sign-off run |
+| Buffer at each port | every port that switches | met | sign-off run |
+| Insertion delay, core_clk at SS | near 300 ps (aim) | mean 288.6 ps, 231.9 to 355.9 ps; port registers 253.9 to 327.4 ps (sign-off's timing places them higher, see the open items) | `make check-clock-tree` on the same database |
+| Static IR drop | 2.4% at the workload's power | 1.01% VSS, 1.00% VDD at 51.73 mW | sign-off run |
+| Static IR drop at 1.25 x the workload's power | 3% | 1.28% VDD, 1.29% VSS at 64.67 mW (27.50 mW of it the SRAM estimate) | `make check-ir` on the same database |
 | DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the 16 rules that stock blocks break; LVS clean | sign-off run |
-| SLVT share of instances | 25% | 0.53% (419 of 79,409) | `make check-cells` on the same database |
+| SLVT share of instances | 25% | 2.24% (1,720 of 76,955) | `make check-cells` on the same database |
 | Scan chains | every chain shifts | 8 of 8 chains shift clean (1,770 or 1,771 flops on core_clk, 100 on fab_clk) | `make scan-shift` on the same database |
 | IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
 | IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
 | SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | sign-off run, bench run `latency` |
-| Cells | 100,000 (planned 50,000) | 79,409 placed (53,882 logic cells after synthesis) | sign-off run |
-| Utilization, outline | 53% at the start, 1.3 to 1 | 53.0% at floorplan, 57.9% routed; 245.1 x 188.7 um | `scripts/check_floorplan.py`, sign-off run |
-| Power at the workload | | 52.4 mW at TT, of which 22.2 mW the SRAM estimate | sign-off run |
+| Cells | 100,000 (planned 50,000) | 76,955 placed (57,024 cells after synthesis) | sign-off run, `make check-cells` |
+| Utilization, outline | 53% at the start, 1.3 to 1 | 53.0% at floorplan, 58.0% routed; 245.1 x 188.7 um | `scripts/check_floorplan.py`, `make check-cells` |
+| Power at the workload | | 51.73 mW at TT, of which 22.0 mW the SRAM estimate | sign-off run |
 | Coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff --only coverage`, CI on 5b843b3 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | `signoff --only mutants`, CI on 5b843b3 |
 
@@ -99,9 +103,10 @@ then the team's own checks of what the command does not judge:
 
 Each of them fails on a missing input or an unparsed line, and each has been
 seen to fail on planted faults (`make own-check-faults`). The target fails
-when the command's verdict is FAIL or any own check fails. It takes five
+when the command's verdict is FAIL or any own check fails. It takes six
 hours or more on 15 cores, most of it in the global-route stage (107
-minutes in record 10) and in detailed routing (over 139 minutes there).
+minutes in record 10), detailed routing (102 minutes) and the ECO round
+(69 minutes, record 11).
 
 `build/` may be a link to a folder elsewhere. Nothing built is committed.
 
@@ -137,41 +142,33 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- Timing. Record 07's core_clk tree, built and balanced on placement
-  estimates, spread from 315 to 752 ps once routed, because a few of its
-  nets cross the SRAMs to far loads. That gave the setup and hold misses,
-  the port-register spread and the clock-pin slew above. The tree stage now
-  clones the clock gates whose registers lie on both sides of the SRAMs and
-  repairs setup alone, and the global-route stage splits slow clock nets,
-  balances the tree and repairs slew, setup and hold on global-route
-  parasitics (`runs/10_gate_clones.rst`). On the release placement that
-  stage ended at -236.4 ps of setup and -22.5 ps of hold at FF, with
-  core_clk at 397 to 617 ps. Its worst setup path went through a delay
-  cell that hold repair put at the port `pt_in_data[0]`, after slew repair
-  had run, so a stage after it (`make recover`) repairs slew, setup and hold
-  again, which left -38.9 ps of setup and -5.2 ps of hold at FF on those
-  routes. Its detailed route came down to one short on M2 by the 37th
-  pass, and later passes, of up to 21 minutes each, did not remove it. The
-  route was stopped in its 43rd pass without a database, so nothing of this
-  build has been signed off, and the figures above are still record 07's.
-- Data nets cross the macros too (835 slew misses at SS in record 07, the
-  worst 1.6 ns). 189 of those pins were already over the limit on that
-  run's global-route estimates, and most of the rest were under it there by
-  less than the extracted slews' excess, 1.23 times the estimate at the
-  90th percentile. The global-route stage now repairs slew with a 20%
-  margin, and the ECO stage repairs it again on the extracted wires.
-- The ECO stage has not completed a round. Its first session now repairs
-  the routed database without the tool errors of record 07: with the wires
-  of one net taken off, the resizer keeps to placement estimates, and on
-  the first routed database setup went from -483.7 to -139.3 ps and hold at
-  FF from -301.8 to -77.6 ps, for 5,209 cells, on the finish stage's
-  extraction. Its second session, which routes the 14,841 changed nets, ran
-  two passes of the detailed router and stopped on DRT-1231, a pin without
-  an access point, on a net that the round had not touched
-  (`runs/08_eco_stage.rst`). Its global route charges none of the kept
-  wires, so the round costs as much detailed routing as the first route.
-  `make signoff` therefore still judges the finish stage's database when the
-  round fails, and exits with a failure.
+- Setup at SS misses by 33.6 ps on 45 endpoints. The worst path starts at
+  `g_engine[3].u_siphash.step[4]`, whose clock comes 59 ps after the
+  capturing register's, and runs through two wide nets (32 and 12 loads,
+  190 ps each). The ECO round repairs setup only by threshold swaps and
+  upsizing, which keep the wires or change only the nets on a resized cell,
+  and it buffers nothing. On the previous database it took setup from
+  -79.6 to -33.6 ps. Synthesis wires some ports straight to their logic,
+  and only the ECO round buffers them (20 ports); the stages before routing
+  should do it.
+- Clock tree. One port register, `ctx_data[455]`, gets its clock 59 ps
+  before the mean of the port registers at SS (limit 45.45 ps), and 48
+  clock pins exceed 60 ps of slew at TT. The ECO round does not touch clock
+  nets. The clock-tree check and sign-off disagree on the same database:
+  the check puts the port registers at 253.9 to 327.4 ps at SS and the
+  worst register clock slew at 20.5 ps, where sign-off reads a mean of
+  482 ps and 73.6 ps at TT. The cause has not been found, so the check's
+  insertion figure above is not sign-off's.
+- 45 pins exceed Liberty's slew limit at SS after the ECO round (39 before
+  it), although its slew repair on the extracted wires has a 10% margin.
+- The ECO round's global route counts only the nets that it routes and none
+  of the wires that stay. The round converged in seven passes because it
+  changed 5% of the nets (3,846); record 08's, which changed 18%, did not
+  end.
+- Run time. The global-route stage takes 107 minutes (55 of them in hold
+  repair), the detailed route 102 minutes, stopped after 41 passes with
+  one short for the ECO round to remove, and the ECO round 69 minutes
+  (`runs/11_route_and_signoff.rst`).
 - The SRAM views are typical only, so every SRAM timing and power figure,
   and the IR drop, is an estimate.
 - The four-state check does not judge `scan_out`. In the final netlist it
@@ -181,4 +178,7 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   of the option walk, and every later use takes the MSS only under its
   present bit, so it never reaches a port.
 - One branch is never taken by the bench: the saturation of a 32-bit event
-  counter, which takes 2^32 events.
+  counter, which takes 2^32 events, over six hours of the bench at its
+  speed. A preload from the bench is not an option: sign-off's bench rules
+  bar a bench that reaches inside the design, and the same bench runs on
+  flat netlists.
