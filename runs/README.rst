@@ -140,6 +140,22 @@ are estimates.
      -
      - 1 short
      - 10,786 cells
+   * - `Detailed route, finish and sign-off of the cloned tree <11_route_and_signoff.rst>`_, ECO round
+     - threshold swaps, upsizing, hold repair, 20 port buffers; 3,846 nets routed again in 7 passes (214b41b)
+     - -33.6 (flow's extraction)
+     - -371.9
+     - +3.3 (FF), +12.0 (SS)
+     - 0
+     - 0
+     - 10,834.1 cells
+   * - `Detailed route, finish and sign-off of the cloned tree <11_route_and_signoff.rst>`_, sign-off of the ECO database
+     - SIGNOFF OPEN: 25 passed; open: slack, clocks, electrical
+     - -33.6 (func, SS)
+     - -418
+     - +3.0 (FF), +12.0 (SS)
+     -
+     - 0
+     - 10,834 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
