@@ -13,9 +13,10 @@ engines (`NUM_ENGINES`, set from the first synthesis).
 
 ![Routed trento_cse after the ECO stage: cells, SRAMs and wires](runs/11_final.png)
 
-The block is **not signed off**. The release build has been taken from a
-clean checkout's placement through the clock tree, global and detailed
-routing, fill, the GDS and a scripted ECO round on the routed database, and
+The block is **not signed off**. The release build has been taken, in a
+clean clone and by the flow's make targets, from synthesis through the
+clock tree, global and detailed routing, fill, the GDS and a scripted ECO
+round on the routed database, and
 that database has been through a full `signoff run` in both modes
 (`runs/11_route_and_signoff.rst`). The verdict is SIGNOFF OPEN: 25 checks
 pass, among them the bench on the final netlist, equivalence (with the
