@@ -86,9 +86,13 @@ if {$spef ne ""} {
   read_spef -corner $corner $spef
   row PARASITICS spef "sign-off's extracted parasitics, $spef"
 } elseif {$wired} {
+  # The extraction stays in the database until it is written and read back
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  row PARASITICS extracted "extracted here from the wires of $wired routed nets with the kit's rules"
+  set extracted [file rootname $::env(CHECK_TABLE)].spef
+  write_spef $extracted
+  read_spef -corner $corner $extracted
+  row PARASITICS extracted "extracted here from the wires of $wired routed nets with the kit's rules, $extracted"
 } elseif {$guided} {
   estimate_parasitics -global_routing
   row PARASITICS global_route "global-route estimates over the guides of $guided nets"
@@ -98,6 +102,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   row PARASITICS placement "placement estimates, no routing in the database"
 }
+
 """
 
 SESSION = LOAD + r"""
@@ -125,6 +130,25 @@ set ::clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) {
   row SDC $sdc
   read_sdc $sdc
+}
+
+# Clock sources that the parasitics leave out, where wires were read. Dummy
+# loads and open outputs have no wires, so only the clock ports are held.
+if {$spef ne "" || $wired} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    row UNANNOTATED ? [string map {"\n" " "} [string range $annotation 0 200]]
+  }
+  set unannotated [lmap line [lrange [split $annotation "\n"] 1 end] {string trim $line}]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] in $unannotated} {
+        row UNANNOTATED [get_name $clock] [get_full_name $source]
+      }
+    }
+  }
 }
 
 # Arrivals are taken without the SDC's OCV derates, so min and max agree
@@ -232,6 +256,9 @@ def signoff_parasitics(database, corners=CORNERS):
     files = {corner: SIGNOFF_OUT / "parasitics" / f"{corner}.spef" for corner in corners}
     if not all(path.is_file() for path in files.values()):
         return {}, "sign-off has left no parasitics"
+    copy = SIGNOFF_OUT / "layout" / "final.odb"
+    if copy.is_file() and sha256(copy) == sha256(database):
+        return files, ""
     report = SIGNOFF_OUT / "report.json"
     try:
         recorded = json.loads(report.read_text()).get("inputs", {})
@@ -297,6 +324,8 @@ def parse(text, name):
         tag, rest = fields[0], fields[1:]
         if tag == "PARASITICS" and len(rest) == 2:
             found["parasitics"] = rest
+        elif tag == "UNANNOTATED":
+            raise Unjudged(f"the {name} session's parasitics leave out {' '.join(rest)}: its wires are not timed")
         elif tag == "SDC" and len(rest) == 1:
             found["sdc"].append(rest[0])
         elif tag == "LIMIT" and len(rest) == 4 and rest[2] in ("rise", "fall", "both"):
