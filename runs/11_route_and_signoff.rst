@@ -116,9 +116,8 @@ Own checks on the same database (``make own-checks``, run beside the
 command): the scan shift passed on all eight chains (12,494 flops, 0
 mismatches), the four-state check passed on the RTL and the final netlist
 and caught its three planted faults, and SLVT stood at 2.19 %. The clock
-check found core_clk at SS from 231.9 to 355.9 ps, mean 288.6 ps, which
-meets the aim of 270 to 330 ps, with port registers spread 73.4 ps against
-the aim of under 30 ps. The IR check failed on its inputs, since it ran
+check's insertion figures of that run were timed without wires (see the
+weak points). The IR check failed on its inputs, since it ran
 before the command had written its report. Run again afterwards, it
 passed: at 1.25 times the workload's 51.72 mW (64.65 mW, 27.50 mW of it the
 SRAM estimate) the worst drop was 8.98 mV (1.28 %) on VDD and 9.02 mV
@@ -256,9 +255,8 @@ whose clock arrives at 510.8 ps against 451.7 ps at the capturing
 
 The own checks on the ECO's database passed: the scan shift on all eight
 chains (12,494 flops, 0 mismatches), the four-state check, SLVT at 2.24 %,
-the clock-tree check's bars (insertion at SS 231.9 to 355.9 ps, mean
-288.6 ps, met; port registers spread 73.4 ps at SS against the aim of
-30 ps, missed), and the IR check at 1.25 times 51.73 mW (64.67 mW).
+the clock-tree check's bars (its insertion figures of that run were wrong,
+see below), and the IR check at 1.25 times 51.73 mW (64.67 mW).
 
 The new check of the route stage's report was fed two bad inputs, each in
 a session of its own on a copy of the finish database (2 threads): with no
@@ -269,13 +267,34 @@ and with a report that names a net the block lacks it stopped with
 Weak points
 -----------
 
-- The clock-tree check and sign-off disagree. On the same database the
-  check puts core_clk's port registers at 253.9 to 327.4 ps at SS, where
-  sign-off puts them at a mean of 482 ps, and the check's worst clock-pin
-  slew at a register is 20.5 ps at SS, where sign-off reads 73.6 ps at TT.
-  Sign-off's path above shows 57 ps at the clock port and four BUFx16f
-  delay buffers ahead of the register tree; the cause of the gap was not
-  found.
+- The clock-tree check and sign-off disagreed. On the same database the
+  check put core_clk's port registers at 253.9 to 327.4 ps at SS, where
+  sign-off put them at a mean of 482 ps, and the check's worst clock-pin
+  slew at a register was 20.5 ps at SS, where sign-off read 73.6 ps at TT.
+  The check had run before sign-off wrote its report, so it could not take
+  sign-off's parasitics and extracted its own; OpenRCX keeps those in the
+  database, the check never read them into the timer, and the tree was
+  timed with no wires (the core_clk net read 0 fF of wire). Written out,
+  its extraction equals sign-off's SPEF but for the date line. The check
+  now writes and reads back its extraction, fails when a clock port has
+  no parasitics, and takes sign-off's parasitics as soon as sign-off's copy
+  of the layout is the same database (fb588f2). Run again on the ECO's
+  database with sign-off's parasitics it reads core_clk at SS at 431.1 to
+  569.4 ps, mean 490.8 ps (the aim of near 300 ps missed), port registers
+  431.1 to 524.0 ps (92.8 ps apart), and 79.1 ps at
+  ``u_result.context_held[348]/CLK``, sign-off's SS figure. The remaining
+  few ps against sign-off come from the definition: sign-off takes the
+  middle of the derated early and late arrivals, the check the late
+  arrival without derates. The check still measures SS and FF only, while
+  sign-off judges clock-pin slew at TT.
+
+  The new failure was seen once on a bad input: one session of the check
+  (``run_session`` of ``scripts/check_clock_tree.py``, func at SS, on the
+  ECO's database) was given sign-off's SS SPEF with the ``core_clk`` net
+  cut out, and it failed with ``the func_SS session's parasitics leave out
+  core_clk core_clk: its wires are not timed``. A header-only SPEF failed
+  earlier, on the timer's own error (STA-1670). This fault is not yet part
+  of ``make own-check-faults``.
 - The ECO round's global route counts only the nets that it routes, as in
   record 08. It converged here because the round changed 5 % of the nets.
 - The round reads sign-off's SPEF after it has buffered the ports, so the

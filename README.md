@@ -53,7 +53,7 @@ estimates too.
 | Clock-pin slew at TT | 60 ps | 73.6 ps, 48 of 12,494 pins over | sign-off run |
 | Slew and capacitance | Liberty's | 45 pins over the slew limit at SS, 8 at TT, 47 at FF; capacitance met | sign-off run |
 | Buffer at each port | every port that switches | met | sign-off run |
-| Insertion delay, core_clk at SS | near 300 ps (aim) | mean 288.6 ps, 231.9 to 355.9 ps; port registers 253.9 to 327.4 ps (sign-off's timing places them higher, see the open items) | `make check-clock-tree` on the same database |
+| Insertion delay, core_clk at SS | near 300 ps (aim) | mean 490.8 ps, 431.1 to 569.4 ps; port registers 431.1 to 524.0 ps | `make check-clock-tree` on the same database, on sign-off's parasitics |
 | Static IR drop | 2.4% at the workload's power | 1.01% VSS, 1.00% VDD at 51.73 mW | sign-off run |
 | Static IR drop at 1.25 x the workload's power | 3% | 1.28% VDD, 1.29% VSS at 64.67 mW (27.50 mW of it the SRAM estimate) | `make check-ir` on the same database |
 | DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the 16 rules that stock blocks break; LVS clean | sign-off run |
@@ -154,12 +154,18 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   should do it.
 - Clock tree. One port register, `ctx_data[455]`, gets its clock 59 ps
   before the mean of the port registers at SS (limit 45.45 ps), and 48
-  clock pins exceed 60 ps of slew at TT. The ECO round does not touch clock
-  nets. The clock-tree check and sign-off disagree on the same database:
-  the check puts the port registers at 253.9 to 327.4 ps at SS and the
-  worst register clock slew at 20.5 ps, where sign-off reads a mean of
-  482 ps and 73.6 ps at TT. The cause has not been found, so the check's
-  insertion figure above is not sign-off's.
+  clock pins exceed 60 ps of slew at TT. core_clk reaches its registers
+  at 431.1 to 569.4 ps at SS, mean 490.8 ps, against the aim of near
+  300 ps; four BUFx16f delay buffers sit ahead of the register tree. The
+  ECO round does not touch clock nets.
+- The clock-tree check had timed the tree without wires whenever it could
+  not take sign-off's parasitics: it extracted them into the database and
+  never read them into the timer. It reported 231.9 to 355.9 ps and met the
+  insertion aim on record 11's database before the fix. It now writes and
+  reads back its extraction, fails when a clock port has no parasitics, and
+  takes sign-off's parasitics as soon as sign-off's copy of the layout is
+  the same database (fb588f2). Record 07's figures of the check came
+  from sign-off's parasitics, since its sign-off report was there.
 - 45 pins exceed Liberty's slew limit at SS after the ECO round (39 before
   it), although its slew repair on the extracted wires has a 10% margin.
 - The ECO round's global route counts only the nets that it routes and none
