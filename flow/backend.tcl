@@ -40,6 +40,15 @@ set clock_level_fanout 6
 set clock_level_spans_um {50 100 200 1e9}
 set clock_level_buffers {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# Repeaters: a level whose farthest load lies over 80 um from its driver
+# gets a chain of root buffers to every load. On record 15's routed tree the
+# root net (151 um) and the top net (loads up to 111 um away) put 64 to
+# 69 ps of slew at TT on their loads. On record 15's tree at the tree stage
+# (placement estimates) the worst slew at an upper-level load went from
+# 96.6 to 45.9 ps, and the latency at SS from 235.7-340.0 to 268.3-367.7 ps,
+# with 30 repeaters on the root, level 4 and level 3.
+set clock_repeat_um 80
+
 # One BUFx4 ahead of another takes 30.6 ps at SS (Liberty, 20 ps input slew,
 # smallest load). A step of 20 ps overshot the long branches by half their
 # shortfall, so that the balanced tree's late end went from 649 to 953 ps.

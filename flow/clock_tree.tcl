@@ -456,3 +456,77 @@ proc root_buffers {ports master_name} {
     $buffer setPlacementStatus PLACED
   }
 }
+
+# Repeaters on the long nets of the upper levels. The levels' buffers sit at
+# their loads' centroid, so a net of the top levels can still carry its
+# edge over a hundred microns: on record 15's routed tree the root net
+# (151 um from the port's buffer to the top buffer) and the top net (a
+# BUFx16f to five loads up to 111 um away) put 64 to 69 ps of slew at TT on
+# their loads, where wire resistance and not drive sets the edge. Each level
+# whose farthest load lies more than max_um from its driver gets, on every
+# net of the level, a chain of buffers to each load, evenly spaced on the
+# way, so that every leaf driver still sits the same number of cells below
+# the root. Returns, per level from the root down, the farthest load in um
+# and the buffers added.
+proc repeat_long_clock_nets {net_name levels max_um master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set max_dbu [ord::microns_to_dbu $max_um]
+  set groups [list [list root [list [$block findNet $net_name]]]]
+  for {set level $levels} {$level >= 1} {incr level -1} {
+    set nets {}
+    foreach inst [$block getInsts] {
+      if {[string match "${net_name}_level${level}_buffer_*" [$inst getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+    if {![llength $nets]} {
+      error "clock level $level of $net_name has no buffer"
+    }
+    lappend groups [list $level $nets]
+  }
+  set summary {}
+  foreach group $groups {
+    lassign $group level nets
+    set farthest 0
+    set loads {}
+    foreach net $nets {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        error "clock net [$net getName] has no driver"
+      }
+      lassign [pin_location $driver] from_x from_y
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_location $iterm] x y
+        set farthest [expr {max($farthest, abs($x - $from_x) + abs($y - $from_y))}]
+        lappend loads [list $net $iterm $from_x $from_y $x $y]
+      }
+    }
+    set count [expr {max(0, int(ceil(double($farthest) / $max_dbu)) - 1)}]
+    set index 0
+    if {$count} {
+      foreach load $loads {
+        lassign $load net iterm from_x from_y x y
+        set feed $net
+        for {set step 1} {$step <= $count} {incr step} {
+          set share [expr {double($step) / ($count + 1)}]
+          set name "${net_name}_repeat_${level}_${index}_$step"
+          set buffer [odb::dbInst_create $block $master $name]
+          $buffer setLocation [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]
+          $buffer setPlacementStatus PLACED
+          set next [odb::dbNet_create $block $name]
+          $next setSigType CLOCK
+          [$buffer findITerm A] connect $feed
+          [$buffer findITerm Y] connect $next
+          set feed $next
+        }
+        $iterm disconnect
+        $iterm connect $feed
+        incr index
+      }
+    }
+    lappend summary [list $level [format %.1f [ord::dbu_to_microns $farthest]] [expr {$count * $index}]]
+  }
+  return $summary
+}

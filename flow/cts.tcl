@@ -47,6 +47,13 @@ puts "cts: $leaves leaf buffers and $clones gate clones"
 # leaves' inputs over 148 ps at placement and 178 ps on global routes.
 set counts [build_clock_levels core_clk_root $clock_level_fanout $clock_level_spans_um $clock_level_buffers]
 puts "cts: core_clk levels of [join $counts {, }] buffers, leaves up"
+
+# Repeaters on the upper levels' long nets, at the same count on every
+# branch of a level
+foreach level [repeat_long_clock_nets core_clk_root [llength $clock_level_spans_um] $clock_repeat_um $clock_root_buffer] {
+  lassign $level name farthest added
+  puts "cts: core_clk level $name, farthest load $farthest um, $added repeaters"
+}
 connect_supplies
 detailed_placement
 estimate_parasitics -placement
