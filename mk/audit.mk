@@ -7,3 +7,16 @@ FOUR_STATE_NETLISTS ?=
 
 four-state:
 	python3 scripts/four_state_sim.py --out $(FOUR_STATE_OUT) $(FOUR_STATE_NETLISTS)
+
+# Event counters of cse_regs in SymbiYosys: saturation reached and held,
+# proofs that a full counter stays full and that a clear or reset empties it
+FORMAL_OUT ?= build/formal
+
+.PHONY: formal-counter formal-counter-fault
+
+formal-counter:
+	python3 tests/formal_counter.py --out $(FORMAL_OUT)
+
+# The same job on a copy of cse_regs without the saturation guard must fail
+formal-counter-fault:
+	python3 tests/formal_counter.py --out $(FORMAL_OUT) --fault
