@@ -729,8 +729,8 @@ Every port register must lie within 5% of the period (45.45 ps) of the mean
 arrival at the clock's registers at every corner, and we aim at 35 ps.
 Clock-pin slew is at most 60 ps at TT at every pin of the tree.
 
-The ``core_clk`` tree has the same six cells on every path from the port to
-a register, and it is built by the flow's own scripts rather than by the
+The ``core_clk`` tree has the same nine cells on every path from the port
+to a register, and it is built by the flow's own scripts rather than by the
 tree builder:
 
 .. list-table::
@@ -742,13 +742,16 @@ tree builder:
    * - Root
      - A BUFx16f beside the ``core_clk`` pin on the north edge, so the port
        drives only a few microns of wire
+   * - Trunk
+     - One BUFx16f halfway from the root to the top buffer
    * - Top
-     - One BUFx16f at the centroid of the level below, reached from the root
-       by the trunk
+     - One BUFx16f at the centroid of the level below, with a BUFx16f
+       repeater halfway to each of its loads
    * - Levels 3 to 1
      - The loads of each level are clustered, at most six to a buffer and
        within a half perimeter of 200, 100 and 50 um from level 3 down, and a
-       buffer (BUFx16f, at level 1 BUFx12) sits at each cluster's centroid
+       buffer (BUFx16f, at level 1 BUFx12) sits at each cluster's centroid.
+       Level 3's buffers have a BUFx16f repeater halfway to each load.
    * - Leaf
      - A clock gate or a leaf buffer for at most 24 registers within 40 um,
        at their centroid. Each RTL clock gate is cloned into as many gates
@@ -756,6 +759,13 @@ tree builder:
        Registers that are not gated get a BUFx4 leaf buffer. Under 12
        registers an ICGx2 or a BUFx2 serves, so that small clusters are not
        clocked well ahead of full ones.
+
+A level gets repeaters when its farthest load lies more than 80 um from
+its driver, and then every net of the level gets them, so the cell count
+stays the same on every path. Without them the trunk (150 um) and the top
+net (loads up to 111 um away) put 64 to 69 ps of slew at TT on their loads
+in the routed block of *Release run of the rebuilt block*, where wire
+resistance rather than drive set the edge.
 
 The nets above the leaves run on M6 and M7, over the SRAMs, which block M1
 to M4 only. The nets that drive registers stay on the signal layers. The

@@ -163,9 +163,6 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   margin is now 2 ps in the round and 15 ps before routing (fe94a10), and
   the ports are buffered at the tree stage (d8feb26); neither change has
   been through a release run.
-- The ECO round's global route counts only the nets that it routes and none
-  of the wires that stay, so its zero overflow says nothing about the
-  channels that the kept wires fill.
 - Setup at SS on the finish database misses by 4.1 ps on two endpoints
   (`g_engine[2].u_siphash.done` to `resolved_data[40]`), and ten pins at
   FF are up to 5.3 ps over Liberty's slew limit. The ECO round's threshold
