@@ -162,7 +162,8 @@ Misses
 - DRT-1231 on an untouched net costs the whole detailed route, since the
   retry starts again from nothing. The pins without access points should be
   found before the route, or the routed wires kept.
-- The ECO's global route appears to charge none of the kept wires, and a
+- The ECO's global route appears to charge none of the kept wires (record
+  16 shows that it does), and a
   round that changes 18 % of the nets costs as much detailed routing as the
   first route (about two hours on 4 threads before the stop). Fewer changes
   a round, or guides that see the kept wires, are needed before the stage

@@ -167,8 +167,8 @@ It added 457 cells (20 at ports), resized 18 and swapped 36, and left
 3,846 nets to route.
 
 The second session took 3,974 s at a peak of 33.6 GB. Its global route of
-the 3,846 nets ended with no overflow (2.03 % usage; like record 08's, it
-does not charge the wires that stay). The detailed route spent 8.0 minutes
+the 3,846 nets ended with no overflow (2.03 % usage; the usage counts only
+the routed nets, since the kept wires come off the resources, record 16). The detailed route spent 8.0 minutes
 on pin access and then converged in seven passes, which on 4 threads took
 22.3, 20.7, 4.6, 2.9, 0.5, 0.2 and 3.2 minutes::
 

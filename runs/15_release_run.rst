@@ -110,8 +110,8 @@ that met hold. Its second session then had to route 2,997 nets again. Its
 detailed route went 13,011 and 5,622 violations in two passes, then started
 over after the router's retry and stood at 5,925 violations early in its
 third pass, at about 12 minutes a pass, where record 11's round had gone
-13,209, 1,034, 642. The round's global route charges none of the kept
-wires, so the new guides run through full channels.
+13,209, 1,034, 642. The round's global route was then thought to charge
+none of the kept wires; record 16 shows that it does.
 
 At 13:06 the kernel killed the round's router for memory::
 
