@@ -267,3 +267,13 @@ $(HANDOFF_FAULTS)/model.fault: $(HANDOFF)/trento_cse_SS.lib $(HANDOFF_WORK)/flat
 	$(call HANDOFF_MODEL_TOP,$(HANDOFF_FAULTS)/slow_SS.lib,SS,$(HANDOFF_FAULTS)/model_slow_SS.txt,,faults/model_slow_SS)
 	-$(HANDOFF_PLANTED) --name model --planted "SS model with one setup check 2 ps larger" \
 	  --expect "beyond $(HANDOFF_MODEL_BOUND_PS) ps" -- $(call HANDOFF_MODEL_CHECK,SS,$(HANDOFF_FAULTS)/model_slow_SS.txt)
+
+# Figures of a finished build for the integration notes, which include the
+# fragment. RUN names the run that made the build, as the notes cite it.
+BUILD ?= build
+INTEGRATION_FIGURES := doc/integration_figures.inc
+
+.PHONY: integration-figures
+integration-figures:
+	@test -n "$(RUN)" || { echo 'give RUN="release run of COMMIT (run record *TITLE*)"'; exit 1; }
+	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" --out $(INTEGRATION_FIGURES)

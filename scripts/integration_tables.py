@@ -1,0 +1,654 @@
+#!/usr/bin/env python3
+"""Figures of one finished build for the integration notes, written as an RST fragment.
+
+    python3 scripts/integration_tables.py --build build --run "release run of abc1234 (...)" [--out FILE]
+"""
+
+import argparse
+import json
+import re
+import statistics
+import sys
+import textwrap
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from check_clock_tree import CLOCK_SLEW_CORNER, Unjudged, parse as parse_clock_table, sha256, slew_limit  # noqa: E402
+from check_ir import worst_drop  # noqa: E402
+from scan_shift import CheckError, read_chains  # noqa: E402
+
+OUT = ROOT / "doc" / "integration_figures.inc"
+INTERFACE_DOCUMENT = ROOT / "doc" / "interface.rst"
+LIMITS = ROOT / "signoff" / "trento_cse.limits.toml"
+DATABASE = "build/flow/final.odb"
+
+CORNERS = ["SS", "TT", "FF"]
+CLOCKS = ["core_clk", "fab_clk"]
+CLOCK_TABLE_MODE = "func"
+IR_SCALE = 1.25
+IR_LIMIT_PCT = 3.0
+SHIFT_PERIOD_NS = 10.0
+
+# Interfaces by port prefix, in the order of the interface document
+INTERFACES = [
+    ("Segment input", ["seg_"]),
+    ("SYN-ACK descriptors", ["synack_"]),
+    ("Context-init records", ["ctx_"]),
+    ("ID return", ["idret_"]),
+    ("AHB-Lite", ["ahb_"]),
+    ("Pass-through in", ["pt_in_"]),
+    ("Pass-through out", ["pt_out_"]),
+    ("Clocks and resets", ["core_", "fab_"]),
+    ("Scan", ["scan_"]),
+]
+SINGLE_PINS = ["core_clk", "fab_clk", "core_rst_n", "fab_rst_n", "scan_en"]
+
+# A pin belongs to the edge that its shape reaches within this distance
+EDGE_TOLERANCE_UM = 0.6
+
+# DEF orientations applied to a pin shape around its placement point
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
+
+
+class Missing(Exception):
+    """A file, field or line that the tables need and can't have."""
+
+
+def need(path):
+    if not path.is_file():
+        raise Missing(f"{path} is missing")
+    return path
+
+
+def number(text, what):
+    try:
+        return float(text)
+    except ValueError:
+        raise Missing(f"{what}: '{text}' is no number")
+
+
+# Interface document
+
+def interface_ports(path):
+    """{port: (direction, width)} from the Ports table of the interface document."""
+    lines = need(path).read_text().splitlines()
+    try:
+        start = lines.index("Ports")
+    except ValueError:
+        raise Missing(f"{path} has no section Ports")
+    ports = {}
+    row = re.compile(r"^   \* - ``(\w+)``$")
+    for index in range(start, len(lines) - 2):
+        match = row.match(lines[index])
+        if match is None:
+            if ports and lines[index] and not lines[index].startswith(" "):
+                break
+            continue
+        direction = re.fullmatch(r"     - (in|out)", lines[index + 1])
+        width = re.fullmatch(r"     - (\d+)", lines[index + 2])
+        if direction is None or width is None:
+            raise Missing(f"{path}:{index + 1}: port {match.group(1)} has no direction and width below it")
+        ports[match.group(1)] = (direction.group(1), int(width.group(1)))
+    if not ports:
+        raise Missing(f"{path}: the Ports table lists no port")
+    return ports
+
+
+# Routed DEF
+
+def def_sections(path):
+    """Units, die and the statements of the PINS section, and the masters of placed components."""
+    units, die, declared, pins_text, masters = None, None, None, [], {}
+    section = None
+    with open(need(path)) as channel:
+        for line in channel:
+            words = line.split()
+            if not words:
+                continue
+            if section is None:
+                if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    units = number(words[3], f"{path} UNITS")
+                elif words[0] == "DIEAREA":
+                    corners = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                    if len(corners) != 2:
+                        raise Missing(f"{path}: DIEAREA is not a rectangle: {line.strip()}")
+                    die = [(int(x), int(y)) for x, y in corners]
+                elif words[0] == "PINS":
+                    section, declared = "PINS", int(number(words[1], f"{path} PINS count"))
+                elif words[0] == "COMPONENTS":
+                    section = "COMPONENTS"
+            elif words[:2] == ["END", section]:
+                section = None
+            elif section == "PINS":
+                pins_text.append(line)
+            elif words[0] == "-" and len(words) > 2:
+                masters[words[1].replace("\\", "")] = words[2]
+    if units is None or die is None:
+        raise Missing(f"{path} has no UNITS DISTANCE MICRONS or DIEAREA")
+    if declared is None or section is not None:
+        raise Missing(f"{path} has no complete PINS section")
+    if not masters:
+        raise Missing(f"{path} has no COMPONENTS")
+    return units, die, declared, " ".join(pins_text), masters
+
+
+def parse_pins(text, path):
+    """[{name, direction, use, ports: [{layers, shapes, place, orientation}]}] from the PINS statements."""
+    statements, current = [], []
+    for token in text.split():
+        if token == ";":
+            statements.append(current)
+            current = []
+        else:
+            current.append(token)
+    if current:
+        raise Missing(f"{path}: the PINS section ends inside a statement of {' '.join(current[:2])}")
+    pins = []
+    for tokens in statements:
+        if tokens[0] != "-" or len(tokens) < 2:
+            raise Missing(f"{path}: unparsed PINS statement '{' '.join(tokens[:8])}'")
+        pin = {"name": tokens[1], "direction": None, "use": "SIGNAL", "ports": []}
+        port = None
+        index = 2
+        while index < len(tokens):
+            if tokens[index] != "+" or index + 1 >= len(tokens):
+                raise Missing(f"{path}: unparsed PINS statement of {pin['name']} at '{' '.join(tokens[index:index + 4])}'")
+            keyword, index = tokens[index + 1], index + 2
+            if keyword in ("NET", "DIRECTION", "USE"):
+                pin[keyword.lower()] = tokens[index]
+                index += 1
+            elif keyword == "SPECIAL":
+                continue
+            elif keyword == "PORT":
+                port = {"shapes": [], "place": None, "orientation": None}
+                pin["ports"].append(port)
+            elif keyword == "LAYER":
+                if port is None:
+                    port = {"shapes": [], "place": None, "orientation": None}
+                    pin["ports"].append(port)
+                layer, index = tokens[index], index + 1
+                while index < len(tokens) and tokens[index] in ("MASK", "SPACING", "DESIGNRULEWIDTH"):
+                    index += 2
+                box = tokens[index:index + 8]
+                if len(box) != 8 or box[0] != "(" or box[3] != ")" or box[4] != "(" or box[7] != ")":
+                    raise Missing(f"{path}: unparsed LAYER shape of {pin['name']}: {' '.join(box)}")
+                port["shapes"].append((layer, *(int(number(box[k], pin["name"])) for k in (1, 2, 5, 6))))
+                index += 8
+            elif keyword in ("FIXED", "PLACED", "COVER"):
+                place = tokens[index:index + 5]
+                if port is None or len(place) != 5 or place[0] != "(" or place[3] != ")" or place[4] not in ORIENTATIONS:
+                    raise Missing(f"{path}: unparsed placement of {pin['name']}: {' '.join(place)}")
+                port["place"] = (int(number(place[1], pin["name"])), int(number(place[2], pin["name"])))
+                port["orientation"] = place[4]
+                index += 5
+            else:
+                raise Missing(f"{path}: {pin['name']} has a {keyword} that this script does not read")
+        pins.append(pin)
+    return pins
+
+
+def pin_sides(units, die, pins, path):
+    """{name: (side, layers, position um, width x height um, direction)} of every signal pin."""
+    (x0, y0), (x1, y1) = die
+    tolerance = EDGE_TOLERANCE_UM * units
+    found = {}
+    for pin in pins:
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if pin["use"] != "SIGNAL" or pin["direction"] not in ("INPUT", "OUTPUT"):
+            raise Missing(f"{path}: pin {pin['name']} is {pin['use']} {pin['direction']}, not a signal input or output")
+        boxes, layers = [], set()
+        for port in pin["ports"]:
+            if port["place"] is None or not port["shapes"]:
+                raise Missing(f"{path}: pin {pin['name']} has a port without placement or shape")
+            turn = ORIENTATIONS[port["orientation"]]
+            for layer, a, b, c, d in port["shapes"]:
+                corners = [turn(a, b), turn(c, d)]
+                xs = [port["place"][0] + x for x, _ in corners]
+                ys = [port["place"][1] + y for _, y in corners]
+                boxes.append((min(xs), min(ys), max(xs), max(ys)))
+                layers.add(layer)
+        if not boxes:
+            raise Missing(f"{path}: pin {pin['name']} has no port")
+        left, bottom = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        right, top = max(box[2] for box in boxes), max(box[3] for box in boxes)
+        sides = [side for side, reached in (("west", left - x0 <= tolerance), ("east", x1 - right <= tolerance),
+                                            ("south", bottom - y0 <= tolerance), ("north", y1 - top <= tolerance)) if reached]
+        if len(sides) != 1:
+            raise Missing(f"{path}: pin {pin['name']} reaches {len(sides)} edges of the die, not one")
+        along = (left + right) / 2 if sides[0] in ("south", "north") else (bottom + top) / 2
+        size = f"{(right - left) / units:g} x {(top - bottom) / units:g}"
+        found[pin["name"]] = (sides[0], "+".join(sorted(layers)), along / units, size, pin["direction"])
+    return found
+
+
+def bus_name(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def interface_of(port):
+    for name, prefixes in INTERFACES:
+        if any(port.startswith(prefix) for prefix in prefixes):
+            return name
+    return None
+
+
+def pins_against_document(sides, ports, path, document):
+    """Every routed pin is a bit of a documented port, of its direction, and every documented bit is routed."""
+    widths = {}
+    for pin, (_, _, _, _, direction) in sides.items():
+        port = bus_name(pin)
+        if port not in ports:
+            raise Missing(f"{path}: pin {pin} is no port of {document}")
+        if ports[port][0] != {"INPUT": "in", "OUTPUT": "out"}[direction]:
+            raise Missing(f"{path}: pin {pin} is an {direction.lower()}, {document} says {ports[port][0]}")
+        if interface_of(port) is None:
+            raise Missing(f"{path}: pin {pin} has no interface prefix")
+        widths[port] = widths.get(port, 0) + 1
+    for port, (_, width) in ports.items():
+        if widths.get(port, 0) != width:
+            raise Missing(f"{path}: port {port} has {widths.get(port, 0)} pins, {document} gives {width} bits")
+
+
+# Clock-tree check's tables
+
+def clock_latencies(folder, corner):
+    """{clock: {registers, mean, earliest, latest, ports}} in ps, and where the parasitics came from."""
+    path = need(folder / f"{CLOCK_TABLE_MODE}_{corner}.tsv")
+    try:
+        found = parse_clock_table(path.read_text(), path.name)
+    except Unjudged as reason:
+        raise Missing(f"{path}: {reason}")
+    figures = {}
+    for clock in CLOCKS:
+        roots = [root for root in found["roots"] if root[0] == clock]
+        if len(roots) != 1:
+            raise Missing(f"{path}: {clock} has {len(roots)} ROOT rows, not one")
+        start = roots[0][3]
+        latency = {sink["pin"]: sink["arrival"] - start for sink in found["sinks"]
+                   if sink["clocks"] == [clock] and sink["kind"] == "register"}
+        if not latency:
+            raise Missing(f"{path}: no register clock pin is on {clock}")
+        ports = [value for pin, value in latency.items() if pin in found["ports"]]
+        if not ports:
+            raise Missing(f"{path}: no port register is on {clock}")
+        figures[clock] = {"registers": len(latency), "mean": statistics.fmean(latency.values()),
+                          "earliest": min(latency.values()), "latest": max(latency.values()),
+                          "ports": (min(ports), max(ports), len(ports))}
+    sink_clocks = {}
+    for sink in found["sinks"]:
+        sink_clocks[sink["pin"].rsplit("/", 1)[0]] = sink["clocks"]
+    return figures, found["parasitics"][0], sink_clocks, found["tree"]
+
+
+# Sign-off's report and the IR check's outputs
+
+def report_figure(report, name, path):
+    value = report.get("figures", {}).get(name)
+    if not isinstance(value, (int, float)):
+        raise Missing(f"{path} has no figure {name}")
+    return float(value)
+
+
+def report_item(report, check, item, path):
+    for entry in report.get("checks", {}).get(check, {}).get("items", []):
+        if entry.get("name") == item and isinstance(entry.get("text"), str):
+            return entry["text"]
+    raise Missing(f"{path} has no item {item} in its {check} check")
+
+
+def read_report(build, path):
+    report = json.loads(need(path).read_text())
+    database = need(build / "flow" / "final.odb")
+    recorded = report.get("inputs", {}).get(DATABASE)
+    if recorded is None:
+        raise Missing(f"{path} records no {DATABASE} among its inputs")
+    if recorded != sha256(database):
+        raise Missing(f"{path} judged another database than {database}")
+    return report, recorded
+
+
+def ir_check(folder, masters, estimates):
+    """The IR check's analysed power, its SRAM part, the supply and each rail's worst drop."""
+    grid = need(folder / "grid.tsv").read_text().splitlines()
+    if not grid or grid[-1] != "END":
+        raise Missing(f"{folder / 'grid.tsv'} ends early")
+    given, solved = None, set()
+    for line in grid[:-1]:
+        fields = line.split("\t")
+        if fields[0] == "GIVEN" and len(fields) == 2:
+            given = number(fields[1], "grid.tsv GIVEN") * 1e3
+        elif fields[0] == "SOLVED" and len(fields) == 3:
+            solved.add(fields[1])
+        elif fields[0] in ("RESISTANCE", "TOP", "FEED") and len(fields) in (3, 4, 5):
+            continue
+        else:
+            raise Missing(f"{folder / 'grid.tsv'}: unparsed line '{line[:100]}'")
+    if given is None or solved != {"VDD", "VSS"}:
+        raise Missing(f"{folder / 'grid.tsv'} gives no power or did not solve both rails")
+
+    units = need(folder / "units.lib").read_text()
+    match = re.search(r"\bnom_voltage\s*:\s*([\d.]+)\s*;", units)
+    if match is None:
+        raise Missing(f"{folder / 'units.lib'} states no nom_voltage")
+    supply = float(match.group(1))
+
+    sram_mw, placed = 0.0, set()
+    for line in need(folder / "powers.tsv").read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 2:
+            raise Missing(f"{folder / 'powers.tsv'}: unparsed line '{line[:100]}'")
+        master = masters.get(fields[0])
+        if master is None:
+            raise Missing(f"{folder / 'powers.tsv'}: {fields[0]} is not placed in the DEF")
+        if master in estimates:
+            sram_mw += number(fields[1], fields[0]) * 1e3
+            placed.add(master)
+    if placed != set(estimates):
+        raise Missing(f"{folder / 'powers.tsv'} has no power for {', '.join(sorted(set(estimates) - placed))}")
+
+    drops = {}
+    for net in ("VDD", "VSS"):
+        try:
+            volts, place = worst_drop(folder / f"{net}.voltage.csv", net, supply)
+        except (Unjudged, ValueError, IndexError) as reason:
+            raise Missing(f"{folder / (net + '.voltage.csv')}: {reason}")
+        drops[net] = (100 * volts / supply, 1e3 * volts, place)
+    return given, sram_mw, supply, drops
+
+
+SIGNOFF_DROP = re.compile(r"^([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)$")
+CHECK_PLACE = re.compile(r"^(\S+) at \(([\d.]+), ([\d.]+)\) um$")
+SIGNOFF_POWER = re.compile(r"^([\d.]+) mW on the run (\S+), mode (\S+), corner (\S+)$")
+
+
+# Tables
+
+def list_table(title, header, rows, widths=None):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1"]
+    if widths:
+        lines.append(f"   :widths: {' '.join(str(width) for width in widths)}")
+    lines.append("")
+    for row in [header, *rows]:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines + [""]
+
+
+def escaped(text):
+    """Text taken as it stands, with no inline markup or references."""
+    return re.sub(r"([\\`*_|])", r"\\\1", text)
+
+
+def paragraph(text):
+    return textwrap.fill(text, width=100, break_long_words=False, break_on_hyphens=False).splitlines() + [""]
+
+
+def span(values):
+    return f"{min(values):.2f} to {max(values):.2f}"
+
+
+def grouped(count):
+    return f"{count:,}"
+
+
+def pins_part(sides, source):
+    rows = {}
+    for pin, (side, layers, position, size, _) in sides.items():
+        key = (interface_of(bus_name(pin)), side, layers)
+        entry = rows.setdefault(key, {"positions": [], "sizes": set(), "ports": set()})
+        entry["positions"].append(position)
+        entry["sizes"].add(size)
+        entry["ports"].add(bus_name(pin))
+    order = [name for name, _ in INTERFACES]
+    table = []
+    for (interface, side, layers), entry in sorted(rows.items(), key=lambda item: (order.index(item[0][0]), item[0][1:])):
+        table.append([interface, side, layers, span(entry["positions"]), grouped(len(entry["positions"])),
+                      ", ".join(sorted(entry["sizes"]))])
+    lines = paragraph(f"Pins of the routed block, from {source}. Positions are the pin centres along the edge, "
+                      "x on the south and north edges and y on the west and east edges, from the die's lower-left "
+                      "corner.")
+    lines += list_table("Pins by interface", ["Interface", "Edge", "Layers", "Position (um)", "Pins", "Shape (um)"],
+                        table)
+    single = [[f"``{pin}``", sides[pin][0], sides[pin][1], f"{sides[pin][2]:.3f}"] for pin in SINGLE_PINS if pin in sides]
+    lines += list_table("Clock, reset and scan enable pins", ["Pin", "Edge", "Layer", "Position (um)"], single)
+    return lines
+
+
+def clocks_part(latencies, parasitics, report, path, source):
+    rows = []
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            figure = latencies[corner][clock]
+            signoff = 1e3 * report_figure(report, f"clock_arrival_{clock}_{CLOCK_TABLE_MODE}_{corner}_ns", path)
+            low, high, count = figure["ports"]
+            rows.append([f"``{clock}``", corner, grouped(figure["registers"]), f"{figure['mean']:.1f}",
+                         f"{figure['earliest']:.1f}", f"{figure['latest']:.1f}",
+                         f"{low:.1f} to {high:.1f} ({grouped(count)})", f"{signoff:.1f}"])
+    kinds = sorted(set(parasitics.values()))
+    timed = {"spef": "sign-off's extracted parasitics", "extracted": "the check's own extraction",
+             "global_route": "global-route estimates", "placement": "placement estimates"}
+    lines = paragraph(f"Clock latency from the clock pin to the register clock pins in functional mode, from "
+                      f"{source}. The clock-tree check timed it on "
+                      + " and ".join(timed.get(kind, kind) for kind in kinds)
+                      + " with the SDC's derates, and a register's latency is taken midway between its early and "
+                      "late arrival. The last column is sign-off's own mean from its report.")
+    lines += list_table("Clock latency (ps)", ["Clock", "Corner", "Registers", "Mean", "Earliest", "Latest",
+                                               "Port registers (count)", "Sign-off's mean"], rows)
+    return lines
+
+
+def resets_part(report, path, source):
+    init = report_figure(report, "bench_init_cycles", path)
+    first = report_figure(report, "bench_core_reset_first_okay_fab_cycles", path)
+    rows = [["``core_rst_n`` high to ``seg_tready`` high (init sequence)", f"{grouped(int(init))} core cycles"],
+            ["``core_rst_n`` high to the first OKAY register access", f"{int(first)} fabric cycles"]]
+    lines = paragraph(f"Reset figures of sign-off's testbench runs on the RTL, from {source}.")
+    return lines + list_table("After a core reset", ["Step", "Length"], rows, [70, 30])
+
+
+def power_part(report, path, given, sram_scaled, estimates, masters, source):
+    total = report_figure(report, "power_mw", path)
+    sram = report_figure(report, "macro_power_mw", path)
+    clock = report_figure(report, "clock_power_mw", path)
+    sequential = report_figure(report, "sequential_power_mw", path)
+    combinational = report_figure(report, "combinational_power_mw", path)
+    window = report_figure(report, "workload_ns", path)
+    text = report_item(report, "power", "total", path)
+    match = SIGNOFF_POWER.match(text)
+    if match is None:
+        raise Missing(f"{path}: power item 'total' reads '{text}'")
+    run, mode, corner = match.group(2, 3, 4)
+    estimate = sum(estimates[master] for master in masters.values() if master in estimates)
+    if abs(given - IR_SCALE * total) > 1e-6 * given:
+        raise Missing(f"the IR check analysed {given:.4f} mW, not {IR_SCALE:g} times sign-off's {total:.4f} mW, "
+                      "so its outputs are not of this report")
+    if abs(sram_scaled - IR_SCALE * estimate) > 1e-6 * sram_scaled:
+        raise Missing(f"the IR check's SRAM power is {sram_scaled:.4f} mW, not {IR_SCALE:g} times the "
+                      f"specification's {estimate:.4f} mW")
+    rows = [["Workload", f"{total:.2f}", f"{total - sram:.2f}", f"{sram:.2f}",
+             f"sign-off's power run, bench run ``{run.split('=', 1)[-1]}``, {mode}, {corner}"],
+            [f"{IR_SCALE:g} times the workload", f"{given:.2f}", f"{given - sram_scaled:.2f}", f"{sram_scaled:.2f}",
+             "IR check (``make check-ir``) on the same database"]]
+    lines = paragraph(f"Power of one instance, from {source}. The workload is the testbench's sustained run, "
+                      f"{window / 1e3:.2f} us of it. The SRAM part is the specification's estimate, "
+                      f"{estimate:.1f} mW for the {len([m for m in masters.values() if m in estimates])} macros, "
+                      f"and sign-off adds to it the switching of the nets that the macros drive "
+                      f"({sram - estimate:.2f} mW), which the IR check counts with the logic. Of the logic at the "
+                      f"workload, the clock network takes {clock:.2f} mW, the registers {sequential:.2f} mW and "
+                      f"the combinational cells {combinational:.2f} mW.")
+    return lines + list_table("Power (mW)", ["Case", "Total", "Logic", "SRAM (estimate)", "From"], rows,
+                              [22, 11, 11, 14, 42])
+
+
+def ir_part(report, path, supply, drops, source):
+    rows = []
+    for net in ("VDD", "VSS"):
+        text = report_item(report, "ir", f"drop/{net}", path)
+        match = SIGNOFF_DROP.match(text)
+        if match is None:
+            raise Missing(f"{path}: IR item drop/{net} reads '{text}'")
+        percent, millivolts, place = drops[net]
+        where = CHECK_PLACE.match(place)
+        if where is None:
+            raise Missing(f"the IR check's worst {net} drop is at '{place}'")
+        rows.append([net, f"{float(match.group(1)):.2f} % ({float(match.group(2)):.2f} mV) at ``{match.group(3)}`` "
+                     f"({float(match.group(4)):.2f}, {float(match.group(5)):.2f})",
+                     f"{percent:.2f} % ({millivolts:.2f} mV) at ``{where.group(1)}`` "
+                     f"({float(where.group(2)):.2f}, {float(where.group(3)):.2f})"])
+    lines = paragraph(f"Static IR drop of the block alone, from {source}, on a {supply:.2f} V supply at TT. Both "
+                      "analyses feed each rail at points on its M9 straps under the bump pads, with ideal supplies "
+                      "there, so the figures are the block's share from the pads to the cell pins. Positions are "
+                      "in um.")
+    return lines + list_table("Worst static IR drop", ["Rail", "At the workload (sign-off)",
+                                                       f"At {IR_SCALE:g} times the workload (IR check)"], rows,
+                              [10, 45, 45])
+
+
+def scan_part(chains, sides, sink_clocks, path, source):
+    rows = []
+    for chain, record in sorted(chains.items()):
+        clocks = {tuple(sink_clocks.get(name, ["none"])) for name, _ in record["flops"]}
+        if len(clocks) != 1 or len(next(iter(clocks))) != 1 or "none" in next(iter(clocks)):
+            raise Missing(f"{path}: chain {chain} is not on exactly one clock ({sorted(clocks)[:3]})")
+        ports = [f"scan_in[{chain}]", f"scan_out[{chain}]"]
+        for port in ports:
+            if port not in sides:
+                raise Missing(f"the DEF has no pin {port}")
+        rows.append([str(chain), f"``{ports[0]}`` at {sides[ports[0]][2]:.2f}", f"``{ports[1]}`` at {sides[ports[1]][2]:.2f}",
+                     f"``{next(iter(clocks))[0]}``", grouped(record["length"]), "yes" if record["out_inverted"] else "no"])
+    longest = max(record["length"] for record in chains.values())
+    edges = {sides[f"scan_{way}[{chain}]"][0] for chain in chains for way in ("in", "out")}
+    lines = paragraph(f"Scan chains of the routed netlist, from {source}. The ports are on the "
+                      f"{' and '.join(sorted(edges))} edge, at the positions given in um. The longest chain has "
+                      f"{grouped(longest)} flops, so a full load or unload takes {grouped(longest)} shift cycles, "
+                      f"{longest * SHIFT_PERIOD_NS / 1e3:.2f} us at {1e3 / SHIFT_PERIOD_NS:.0f} MHz. An inverted "
+                      "chain delivers the complement of the bits shifted in.")
+    return lines + list_table("Scan chains", ["Chain", "In", "Out", "Clock", "Flops", "Out inverted"], rows)
+
+
+def limits_part(report, path, tree, tree_limit, source):
+    verdict = report.get("verdict")
+    checks = report.get("checks")
+    if verdict not in ("PASS", "FAIL") or not isinstance(checks, dict) or not checks:
+        raise Missing(f"{path} has no verdict or no checks")
+    rows = []
+    for name, check in checks.items():
+        status = check.get("status") if isinstance(check, dict) else None
+        if status not in ("pass", "fail", "open", "n/a"):
+            raise Missing(f"{path}: check {name} has status {status!r}")
+        if status in ("pass", "n/a"):
+            continue
+        items = [item for item in check.get("items", []) if item.get("status") != "pass"]
+        if not items:
+            raise Missing(f"{path}: check {name} is {status} with no item that fails")
+        for item in items:
+            if not isinstance(item.get("text"), str) or not item.get("name"):
+                raise Missing(f"{path}: check {name} has an item without name or text")
+            rows.append([f"``{name}``", status, f"``{item['name']}``", escaped(item["text"])])
+    skipped = [name for name in report.get("not_run", [])]
+    worst = max(tree, key=lambda pin: pin["slew"])
+    over = [pin for pin in tree if pin["slew"] > tree_limit]
+    lines = paragraph(f"Sign-off's verdict on {source} is {verdict}"
+                      + (f", with {', '.join(skipped)} not run" if skipped else "")
+                      + ". The first table lists every item of a check that failed or stayed open, in sign-off's "
+                      "words. The clock-tree check's slew bar of "
+                      f"{tree_limit:g} ps at every pin of the tree at {CLOCK_SLEW_CORNER} reads a worst slew of "
+                      f"{worst['slew']:.1f} ps at ``{worst['pin']}``, with {len(over)} pins over it.")
+    if rows:
+        lines += list_table("Sign-off items that did not pass", ["Check", "Status", "Item", "Sign-off's text"], rows,
+                            [12, 8, 18, 62])
+    return lines
+
+
+def generate(build, run, interface_document, limits):
+    def_path = build / "flow" / "final.def"
+    report_path = build / "signoff" / "trento_cse" / "report.json"
+    clock_folder = build / "checks" / "clock_tree"
+    ir_folder = build / "checks" / "ir"
+    chains_path = build / "flow" / "reports" / "scan_chains.txt"
+
+    for path in (def_path, report_path, chains_path, ir_folder / "grid.tsv",
+                 *(clock_folder / f"{CLOCK_TABLE_MODE}_{corner}.tsv" for corner in CORNERS)):
+        need(path)
+    estimates = tomllib.loads(need(limits).read_text()).get("power", {}).get("macro_mw", {})
+    if not estimates:
+        raise Missing(f"{limits} has no [power.macro_mw]")
+
+    try:
+        report, database = read_report(build, report_path)
+    except ValueError as reason:
+        raise Missing(f"{report_path} can't be read: {reason}")
+
+    units, die, declared, pins_text, masters = def_sections(def_path)
+    pins = parse_pins(pins_text, def_path)
+    if len(pins) != declared:
+        raise Missing(f"{def_path}: PINS declares {declared} pins and holds {len(pins)}")
+    sides = pin_sides(units, die, pins, def_path)
+    pins_against_document(sides, interface_ports(interface_document), def_path, interface_document.name)
+
+    latencies, parasitics, sink_clocks, trees = {}, {}, {}, {}
+    for corner in CORNERS:
+        latencies[corner], parasitics[corner], sinks, trees[corner] = clock_latencies(clock_folder, corner)
+        sink_clocks = sink_clocks or sinks
+    try:
+        tree_limit = slew_limit(limits)
+    except Unjudged as reason:
+        raise Missing(str(reason))
+
+    given, sram_scaled, supply, drops = ir_check(ir_folder, masters, estimates)
+
+    try:
+        chains = read_chains(chains_path)
+    except (CheckError, ValueError) as reason:
+        raise Missing(str(reason))
+
+    generator = "scripts/integration_tables.py"
+    lines = [f".. Generated by {generator} from {build}, the {run}. Rerun it rather than edit this file.",
+             f".. The build's database has sha256 {database[:16]}, as sign-off's report records it.", ""]
+    parts = [
+        ("pins", pins_part(sides, f"the routed DEF of the {run}")),
+        ("clocks", clocks_part(latencies, parasitics, report, report_path, f"the {run}")),
+        ("resets", resets_part(report, report_path, f"the {run}")),
+        ("power", power_part(report, report_path, given, sram_scaled, estimates, masters, f"the {run}")),
+        ("ir", ir_part(report, report_path, supply, drops, f"the {run}")),
+        ("scan", scan_part(chains, sides, sink_clocks, chains_path, f"the {run}")),
+        ("limits", limits_part(report, report_path, trees[CLOCK_SLEW_CORNER], tree_limit, f"the {run}")),
+    ]
+    for name, part in parts:
+        lines += [f".. begin-{name}", "", *part, f".. end-{name}", ""]
+    return "\n".join(lines).rstrip("\n") + "\n"
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--build", type=Path, required=True, help="a finished build folder, read only")
+    parser.add_argument("--run", required=True, help="the run that made the build, as the fragment names it")
+    parser.add_argument("--out", type=Path, default=OUT)
+    parser.add_argument("--interface", type=Path, default=INTERFACE_DOCUMENT)
+    parser.add_argument("--limits", type=Path, default=LIMITS)
+    options = parser.parse_args(arguments)
+
+    try:
+        if not options.build.is_dir():
+            raise Missing(f"{options.build} is no folder")
+        text = generate(options.build, options.run, options.interface, options.limits)
+    except Missing as reason:
+        print(f"integration_tables: {reason}; {options.out} is left as it was", file=sys.stderr)
+        return 1
+
+    # Written whole, so a failed run never leaves half a fragment
+    partial = options.out.with_name(options.out.name + ".partial")
+    partial.write_text(text)
+    partial.replace(options.out)
+    print(f"{options.out}: figures of {options.build} ({options.run})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

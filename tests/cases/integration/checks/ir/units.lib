@@ -1,0 +1,3 @@
+library (units) {
+  nom_voltage : 0.7;
+}
