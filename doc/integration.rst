@@ -15,18 +15,39 @@ Clocks and resets
 
 ``core_clk`` runs at 1.1 GHz and ``fab_clk`` at 400 MHz, asynchronous to each
 other. In scan shift both come from the tester at 100 MHz. Each clock enters
-on one pin on the north edge and has its own tree inside the block.
+on one pin on the north edge (see "Pins" below) and has its own tree inside
+the block.
+
+The latency of each tree, from its clock pin to the register clock pins, is
+given below for each corner. The port budgets in "Port timing" count from the
+mean of these latencies, so a top that times the block against its own
+registers adds the mean of the corner to its arrival at the block's clock pin.
+The hand-off timing models already count from the clock pin and need no
+latency added. The column of port registers shows the registers behind the
+data ports, which sign-off holds within 5% of the clock period of the mean at
+every corner. The SRAM clock pins are not counted among the registers.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-clocks
+   :end-before: .. end-clocks
 
 ``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted and
-released asynchronously. Each must be held low for at least 40 ns, and both
-clocks must run while either reset is held, because the block resets
-synchronously behind its own synchronizers. Either domain can be reset alone.
-The pass-through bus keeps flowing through a core reset.
+released asynchronously. Each must be held low for at least 40 ns, which is
+16 fabric cycles or 44 core cycles. That covers a full four-phase round trip
+of the register crossing and the time the core reset needs to reach the
+fabric domain (*Trento-CSE specification*, section "Minimum reset length").
+Both clocks must run while either reset is held, because the block resets
+synchronously behind its own synchronizers. Either domain can be reset alone,
+and the pass-through bus keeps flowing through a core reset.
 
-After a core reset the block clears its tables and fills its free ring, which
-takes about 2,060 core cycles. ``seg_tready`` and ``idret_ready`` stay low
-until then, and ``STATUS[0]`` reads 1 when it is done. While the fabric domain
-still sees the core reset, every register access ends with ERROR.
+After a core reset the block clears its tables and fills its free ring.
+``seg_tready`` and ``idret_ready`` stay low until that is done, and
+``STATUS[0]`` then reads 1. While the fabric domain still sees the core reset,
+every register access ends with ERROR. The testbench measures both lengths.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-resets
+   :end-before: .. end-resets
 
 Neighbours
 ----------
@@ -70,70 +91,68 @@ Port timing
 
 Every data input is captured in a register at the block edge, and every
 output, ready included, comes from a register, so no path runs through the
-block from an input to an output. The budgets below are the external delays of
-the functional mode, counted from the mean clock arrival at the block's own
-registers. The minimum external delay is 0 on every port. Inputs are assumed
-driven by a ``BUFx2_ASAP7_75t_L`` and every output is loaded with 5 fF.
+block from an input to an output. The budgets below are the specification's
+external delays in the functional mode. They are counted from the mean clock
+arrival at the block's own registers, which "Clocks and resets" gives for each
+corner. The minimum external delay is 0 on every port. The budgets assume that
+every input, the clocks included, is driven by a ``BUFx2_ASAP7_75t_L`` and
+that every output is loaded with 5 fF. The hand-off timing models hold at that
+drive and load only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 9 9 12 18 18
+   :widths: 40 12 24 24
 
    * - Ports
      - Clock
-     - Edge
-     - Layers
      - Input delay
      - Output delay
    * - ``seg_*``
      - core
-     - south
-     - M5
      - 360 ps
      - 360 ps
    * - ``synack_*``
      - core
-     - south
-     - M5
      - 410 ps
      - 410 ps
    * - ``ctx_*``, ``idret_*``
      - core
-     - north
-     - M5
      - 450 ps
      - 450 ps
    * - ``ahb_*``
      - fab
-     - north
-     - M5
      - 1.0 ns of 2.5 ns
      - 1.0 ns of 2.5 ns
    * - ``pt_in_*``
      - core
-     - west
-     - M4, M6
      - 500 ps
      -
    * - ``pt_out_*``
      - core
-     - east
-     - M4, M6
      -
      - 500 ps
    * - ``core_*``, ``fab_*``, ``scan_*``
      - core or fab
-     - north
-     - M5
      - 450 ps
      - 450 ps
 
-In scan shift every port has 2.0 ns in and out of the 10 ns period. The
-``seg_*`` pins sit in the west part of the south edge and the ``synack_*`` pins
-in the east part, and the ``pt_out_*`` pins lie in the lower part of the east
-edge, below the context queue macros. The block uses every metal layer up to
+The reset pins are asynchronous. They take the common budget of 450 ps, each
+path from them is bounded to one core period beyond it without clock latency,
+and their hold is not timed (see "Timing models" below). In scan shift every
+port has 2.0 ns in and out of the 10 ns period.
+
+Pins
+~~~~
+
+The pins below are grouped by the port prefixes of *Trento-CSE interface*.
+Every pin is a rectangle on one layer at the die's edge, and the LEF abstract
+of the hand-off gives each one exactly. The block uses every metal layer up to
 M9 (signals up to M7, its supply mesh on M8 and M9), so the top routes nothing
 over it.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-pins
+   :end-before: .. end-pins
 
 Supply and bumps
 ----------------
@@ -142,32 +161,90 @@ The block takes its supply from the package's bumps directly above it, on a
 50 um lattice aligned to its lower-left corner with VDD at that corner and VDD
 and VSS alternating in a checkerboard. The bump map is a file of the hand-off,
 one line a bump with its name, net and position (x and y in um from the
-block's lower-left corner), and the pad size. The top places each instance in
-R0 with its lower-left corner on a VDD bump of the package's lattice. The
-estimated outline is not a whole number of bump pitches, so a mirrored or rotated
-instance would need a bump map of its own.
+block's lower-left corner), and the pad size. Its table is under "Bump map"
+below. The top places each instance in R0 with its lower-left corner on a VDD
+bump of the package's lattice. The outline, 245.106 x 188.730 um, is not a
+whole number of bump pitches, so a mirrored or rotated instance would need a
+bump map of its own.
 
-The block's IR drop is measured from feed points on its M9 straps under each
-bump's pad, so the drop in the bumps and the package is the top's share. The
-block's limit is 3% of the supply per rail at 1.25 times the peak workload's
-power (2.4% at the peak), and it adds to the drop of the levels above.
+The peak workload is a full-rate SYN flood, half of it IPv6, with every ACK
+validated and the pass-through bus toggling at 50%. Its activity comes from
+the testbench's sustained run, and sign-off computes its power at TT. The
+SRAM part is the specification's estimate at full access rate (3 mW for each
+256x128 or 64x256 macro and 2 mW for each 2048x39 macro), because the kit's
+SRAM views carry only placeholder clock-pin energies. The flow and sign-off read copies of those
+views with their power tables removed, so the estimates stand alone.
 
-The peak power of one instance is estimated at 60 to 80 mW, 22 mW of it the
-SRAMs' estimate, on an estimated outline of about 245 x 189 um. Both are
-estimates until the block is routed and its power run is done on the final
-netlist, and the SRAM part stays an estimate, because the kit's SRAM views are
-abstract and typical only.
+.. include:: integration_figures.inc
+   :start-after: .. begin-power
+   :end-before: .. end-power
+
+Static IR drop is split between the levels of the chip, since their drops
+add. The block's share runs from its M9 straps under each bump's pad to the
+cell pins, and its limit is the specification's: 3% of the supply per rail at
+1.25 times the peak workload's power, which is 2.4% at the workload itself.
+The levels above, from the package and the bumps down to the pads, are the
+top's share and are not in these figures. The top must add its own drop at
+the pads to the block's and keep the sum within the chip's budget. Both
+analyses hold the SRAM power at its estimate, so the drop is an estimate too.
+The drop is not split between the logic and the SRAMs, since that would take
+an analysis of the grid with each of them alone.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-ir
+   :end-before: .. end-ir
 
 Scan
 ----
 
 There are eight chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
 are clocked by ``core_clk`` and chain 7 by ``fab_clk``, so no chain crosses a
-clock. ``scan_en`` is high to shift and low in functional operation and for
-capture. It is also the test enable of every clock gate, and it holds the SRAM
-chip enables low, so shifting never touches a macro. The chain lengths, their
-order and the polarity of each flop in them (the ASAP7 scan flop has only an
-inverted output) come with the netlist once the chains are stitched.
+clock and none needs a lockup latch. ``scan_en`` is high to shift and low in
+functional operation and for capture. It is also the test enable of every
+clock gate, and it holds the SRAM chip enables low, so shifting never touches
+a macro while capture cycles still exercise the read paths. The ASAP7 scan
+flop has only an inverted output, so some chains deliver the complement of
+the bits shifted in. The order and polarity of every flop are in the chain
+report of the netlist (``build/flow/reports/scan_chains.txt``).
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-scan
+   :end-before: .. end-scan
+
+A shift runs as follows. The project's scan shift simulation runs this way
+through every chain of the final netlist and checks every bit at the ports
+and in every flop.
+
+1. Hold ``core_rst_n`` and ``fab_rst_n`` high.
+2. With both clocks stopped, set ``scan_en`` high. Each mode's SDC holds
+   ``scan_en`` at a constant, so no path from it is timed, and it must change
+   only while the clocks are stopped.
+3. Run ``core_clk`` and ``fab_clk`` together at 100 MHz (10 ns). Each
+   ``scan_in`` bit is applied for the next rising edge of its chain's clock,
+   and each ``scan_out`` bit is read before that edge. The shift SDC allows
+   2.0 ns of external delay in and out on every port, counted from the mean
+   clock arrival as in the functional mode.
+4. After as many edges as the chain has flops, the first bit shifted in
+   appears at ``scan_out``, inverted where the table says so. The chains
+   shift together, so a shorter chain takes padding bits ahead of its data.
+5. Stop both clocks and set ``scan_en`` low before capture. Capture runs in
+   the functional mode and is timed by its SDC.
+
+SRAM views
+----------
+
+The eight SRAMs are the kit's fakeram macros (four ``fakeram_256x128``, two
+``fakeram7_2048x39`` and two ``fakeram7_64x256``). The kit has LEF abstracts
+and typical-corner Liberty views of them, but no layout and no views at SS or
+FF. This has three consequences for the top.
+
+- Every SRAM timing figure is an estimate. Sign-off and the hand-off models
+  read the typical view at every corner with a 10% derate, so the clock to
+  read data of 218 ps is timed as 240 ps.
+- The SRAM power is the specification's estimate, not a figure of the views,
+  and so is the part of the IR drop that it causes.
+- The GDS references the three SRAM cells by name and does not contain them,
+  so the SRAM layouts must be merged in at the top (see "GDS" below).
 
 Registers and bring-up
 ----------------------
@@ -587,3 +664,39 @@ Bump map
      - 150.0
 
 .. End of the generated bump table.
+
+Known limits
+------------
+
+The block is not signed off. Sign-off's verdict on the build behind these
+notes, and every item that did not pass, are listed below in sign-off's own
+words, together with the slew bar of the project's clock-tree check. Items of
+the check ``record``, and a pending row under which nothing fails any more,
+concern the project's run table and its list of open misses, not the block.
+In the release run behind these tables the ECO round did not end, so the
+figures come from the finish stage's database, before the ECO round that
+would have buffered the bare ports and mended the setup miss.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-limits
+   :end-before: .. end-limits
+
+Beyond those, the release has these limits.
+
+- Every SRAM figure, and the power and IR drop that rest on it, is an estimate
+  (see "SRAM views").
+- The IR drop is static, with ideal supplies at the bump pads. No dynamic
+  drop was analysed, and the levels above the pads are the top's.
+- The workload's activity comes from a simulation without cell delays, so
+  glitch power is left out.
+- The hand-off timing models are exact only at the SDC's driving cell and
+  load, hold no paths inside the block, and do not follow the clock pin's
+  slew. There is no model of scan shift.
+- The figures in "Hand-off views" come from an earlier database than the
+  tables in these notes.
+- ``scan_out`` carries each chain's last flop, which no reset clears, so it is
+  unknown after reset until the chain is shifted.
+- Sign-off's equivalence check compares the netlists with ``scan_en`` at 0
+  only.
+- One branch of the RTL is never taken by the testbench, the saturation of a
+  32-bit event counter, which a formal check covers instead.

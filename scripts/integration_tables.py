@@ -389,6 +389,11 @@ def paragraph(text):
     return textwrap.fill(text, width=100, break_long_words=False, break_on_hyphens=False).splitlines() + [""]
 
 
+def counted(count):
+    words = ["no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten"]
+    return words[count] if count < len(words) else grouped(count)
+
+
 def span(values):
     return f"{min(values):.2f} to {max(values):.2f}"
 
@@ -477,7 +482,7 @@ def power_part(report, path, given, sram_scaled, estimates, masters, source):
              "IR check (``make check-ir``) on the same database"]]
     lines = paragraph(f"Power of one instance, from {source}. The workload is the testbench's sustained run, "
                       f"{window / 1e3:.2f} us of it. The SRAM part is the specification's estimate, "
-                      f"{estimate:.1f} mW for the {len([m for m in masters.values() if m in estimates])} macros, "
+                      f"{estimate:.1f} mW for the {counted(sum(master in estimates for master in masters.values()))} macros, "
                       f"and sign-off adds to it the switching of the nets that the macros drive "
                       f"({sram - estimate:.2f} mW), which the IR check counts with the logic. Of the logic at the "
                       f"workload, the clock network takes {clock:.2f} mW, the registers {sequential:.2f} mW and "
