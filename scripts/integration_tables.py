@@ -28,7 +28,6 @@ CORNERS = ["SS", "TT", "FF"]
 CLOCKS = ["core_clk", "fab_clk"]
 CLOCK_TABLE_MODE = "func"
 IR_SCALE = 1.25
-IR_LIMIT_PCT = 3.0
 SHIFT_PERIOD_NS = 10.0
 
 # Interfaces by port prefix, in the order of the interface document
