@@ -1,12 +1,17 @@
-# Four-state reset check in Icarus, on the RTL and on the netlists listed in FOUR_STATE_NETLISTS
+# Four-state reset check and scan flush in Icarus, on the RTL and on the
+# netlists listed in FOUR_STATE_NETLISTS. A netlist's chain report is the
+# flow's reports/scan_chains.txt beside it, unless FOUR_STATE_CHAINS names
+# one for each netlist.
 
 FOUR_STATE_OUT ?= build/four_state
 FOUR_STATE_NETLISTS ?=
+FOUR_STATE_CHAINS ?=
 
 .PHONY: four-state
 
 four-state:
-	python3 scripts/four_state_sim.py --out $(FOUR_STATE_OUT) $(FOUR_STATE_NETLISTS)
+	python3 scripts/four_state_sim.py --out $(FOUR_STATE_OUT) $(addprefix --chains ,$(FOUR_STATE_CHAINS)) \
+	  $(FOUR_STATE_NETLISTS)
 
 # Event counters of cse_regs in SymbiYosys: saturation reached and held,
 # proofs that a full counter stays full and that a clear or reset empties it

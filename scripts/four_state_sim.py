@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
-"""Four-state reset check of trento_cse in Icarus, on the RTL and on any netlists given.
+"""Four-state reset check and scan flush of trento_cse in Icarus, on the RTL and on any netlists given.
 
-    python3 scripts/four_state_sim.py [--out DIR] [NETLIST ...]
+    python3 scripts/four_state_sim.py [--out DIR] [--chains REPORT ...] [NETLIST ...]
 """
 
 import argparse
+import concurrent.futures
 import json
 import re
 import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+from scan_shift import CheckError as ChainReportError
+from scan_shift import read_chains
 
 BENCH = Path("tests/four_state_tb.sv")
 CLOCK_GATE_MODEL = Path("tests/four_state_icg.v")
@@ -29,7 +33,15 @@ TOOLS = ["yosys", "iverilog", "vvp"]
 RESET_NETS = ["core_rst", "fab_rst"]
 INVERTED_RESET_NETS = ["core_rst_n_sync", "fab_rst_n_sync"]
 REGISTER_CHECKS = "four_state_registers.svh"
-TIMEOUT_SECONDS = 900
+SCAN_SETTINGS = "four_state_scan.svh"
+TIMEOUT_SECONDS = 1800
+
+# Scan flush: cycles beyond the longest chain, and the RTL's scan_out tie,
+# which has no chain and is judged for its tie value over a short flush
+SCAN_CHAINS = 8
+SCAN_MARGIN = 100
+RTL_SCAN_TIE = 0
+RTL_FLUSH_CYCLES = 64
 
 # Lost resets that the check must catch: file, line, what replaces it, and
 # what must then be reported unknown
@@ -42,6 +54,15 @@ FAULTS = [
 
 class CheckError(Exception):
     pass
+
+
+# Scan faults that the flush must catch on the first netlist: a scan_in
+# driven unknown by the bench, and a netlist copy whose chain is cut at the
+# scan input of its middle flop
+SCAN_FAULTS = [
+    ("unknown_scan_in", 3),
+    ("cut_chain", 5),
+]
 
 
 def run(command, log, timeout):
@@ -167,6 +188,59 @@ def write_register_checks(top, registers, checks):
     checks.write_text("\n".join(lines) + "\n")
 
 
+def write_scan_settings(folder, chains):
+    folder.mkdir(parents=True, exist_ok=True)
+    if chains is None:
+        lines = ["localparam bit SCAN_TIED = 1'b1;",
+                 f"localparam logic [{SCAN_CHAINS - 1}:0] SCAN_TIE_VALUE = {SCAN_CHAINS}'d{RTL_SCAN_TIE};",
+                 f"localparam logic [{SCAN_CHAINS - 1}:0] SCAN_OUT_INVERTED = '0;",
+                 f"localparam logic [{16 * SCAN_CHAINS - 1}:0] SCAN_LENGTH = '0;",
+                 f"localparam int SCAN_FLUSH_CYCLES = {RTL_FLUSH_CYCLES};"]
+    else:
+        if sorted(chains) != list(range(SCAN_CHAINS)):
+            raise CheckError(f"chains {sorted(chains)} in the report, expected 0 to {SCAN_CHAINS - 1}")
+        inverted = "".join(str(chains[chain]["out_inverted"]) for chain in reversed(range(SCAN_CHAINS)))
+        lengths = ", ".join(f"16'd{chains[chain]['length']}" for chain in reversed(range(SCAN_CHAINS)))
+        longest = max(chain["length"] for chain in chains.values())
+        lines = ["localparam bit SCAN_TIED = 1'b0;",
+                 f"localparam logic [{SCAN_CHAINS - 1}:0] SCAN_TIE_VALUE = '0;",
+                 f"localparam logic [{SCAN_CHAINS - 1}:0] SCAN_OUT_INVERTED = {SCAN_CHAINS}'b{inverted};",
+                 f"localparam logic [{16 * SCAN_CHAINS - 1}:0] SCAN_LENGTH = {{{lengths}}};",
+                 f"localparam int SCAN_FLUSH_CYCLES = {longest + SCAN_MARGIN};"]
+    (folder / SCAN_SETTINGS).write_text("\n".join(lines) + "\n")
+
+
+def chain_report(path):
+    need_file(path)
+    try:
+        return read_chains(path)
+    except ChainReportError as error:
+        raise CheckError(str(error))
+
+
+def instance_pattern(name):
+    if re.fullmatch(r"[A-Za-z_]\w*", name):
+        escaped = re.escape(name) + r"(?=[\s(])"
+    else:
+        escaped = re.escape(f"\\{name} ")
+    return re.compile(rf"(^\s*\w+\s+{escaped}\s*\()([^;]*?\);)", re.M | re.S)
+
+
+# A copy of the netlist whose chain is cut at the scan input of its middle flop
+def cut_chain(netlist, chains, chain, copy):
+    name, _ = chains[chain]["flops"][chains[chain]["length"] // 2]
+    text = netlist.read_text()
+    match = instance_pattern(name).search(text)
+    if not match:
+        raise CheckError(f"no instance {name} of chain {chain} in {netlist}")
+    body, count = re.subn(r"\.SI\([^()]*\)", ".SI()", match.group(2))
+    if count != 1:
+        raise CheckError(f"{name} has {count} pins SI in {netlist}")
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text[:match.start(2)] + body + text[match.end(2):])
+    return f"SI of {name} cut"
+
+
 # Run-time copies of the kit's cell models, renamed to the flavours that the
 # netlist uses. The kit's clock gate of our size is left out, so that our own
 # model with its enable check stands in for it.
@@ -188,25 +262,32 @@ def cell_models(netlist, out):
     return models
 
 
-def simulate(name, sources, out, register_checks=False):
+def simulate(name, sources, out, register_checks=False, plusargs=(), echo=True):
     out.mkdir(parents=True, exist_ok=True)
+    need_file(out / SCAN_SETTINGS)
     image = out / "sim.vvp"
-    options = ["-DREGISTER_CHECKS", "-I", str(out)] if register_checks else []
+    options = ["-I", str(out), *(["-DREGISTER_CHECKS"] if register_checks else [])]
     run(["iverilog", "-g2012", *options, "-o", str(image), "-s", "four_state_tb", str(PACKAGE), str(BENCH),
          str(CLOCK_GATE_MODEL), *[str(path) for path in sources]], out / "iverilog.log", TIMEOUT_SECONDS)
-    output = run(["vvp", "-n", str(image)], out / "sim.log", TIMEOUT_SECONDS)
+    output = run(["vvp", "-n", str(image), *plusargs], out / "sim.log", TIMEOUT_SECONDS)
     lines = [line for line in output.splitlines() if line.startswith("FOUR-STATE")]
-    for line in lines:
-        print(f"  {name}: {line}")
+    if echo:
+        show(name, lines)
     verdicts = [line for line in lines if line.split()[1:2] in (["PASS"], ["FAIL"])]
     if len(verdicts) != 1:
         raise CheckError(f"{name}: no single verdict in {out / 'sim.log'}")
     return verdicts[0].split()[1] == "PASS", lines
 
 
+def show(name, lines):
+    for line in lines:
+        print(f"  {name}: {line}")
+
+
 def check_rtl(design, out, macros):
     files = [Path(f) for f in design["files"]]
     netlist = elaborate(design, files, out / "rtl", macros)
+    write_scan_settings(out / "rtl", None)
     passed, _ = simulate("rtl", [netlist, *macros], out / "rtl", register_checks=True)
     return passed
 
@@ -233,6 +314,7 @@ def check_faults(design, out, macros):
             destination.write_text(text)
             files.append(destination)
         netlist = elaborate(design, files, copy, macros)
+        write_scan_settings(copy, None)
         passed, lines = simulate(f"fault{number}", [netlist, *macros], copy, register_checks=True)
         seen = any(line.startswith(f"FOUR-STATE X {expected} ") for line in lines)
         change = f"'{line.strip()}' {'removed' if replacement is None else 'changed'} in {target}"
@@ -244,9 +326,38 @@ def check_faults(design, out, macros):
     return caught
 
 
+# A scan fault runs the netlist's flush with its fault planted
+def run_scan_fault(kind, chain, netlist, chains, folder, macros, cells):
+    write_scan_settings(folder, chains)
+    if kind == "unknown_scan_in":
+        change = f"scan_in[{chain}] driven unknown"
+        passed, lines = simulate(kind, [netlist, *macros, *cells], folder, plusargs=[f"+unknown_scan_in={chain}"],
+                                 echo=False)
+    else:
+        copy = folder / netlist.name
+        change = cut_chain(netlist, chains, chain, copy)
+        passed, lines = simulate(kind, [copy, *macros, *cells], folder, echo=False)
+    return change, passed, lines
+
+
+# Each scan fault must fail the flush, naming the scan_out of its chain
+def judge_scan_fault(kind, chain, netlist, change, passed, lines):
+    show(f"scan fault {kind}", lines)
+    expected = f"scan output scan_out[{chain}]"
+    seen = any(line.startswith((f"FOUR-STATE X {expected} ", f"FOUR-STATE WRONG {expected} ")) for line in lines)
+    if passed or not seen:
+        print(f"FAIL  scan fault, {change} in {netlist}, was not caught as {expected}")
+        return False
+    print(f"PASS  scan fault, {change} in {netlist}, caught as {expected}")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", type=Path, default=Path("build/four_state"))
+    parser.add_argument("--chains", type=Path, action="append", default=[],
+                        help="scan chain report of each netlist in order, default reports/scan_chains.txt beside it")
+    parser.add_argument("--jobs", type=int, default=3, help="netlist simulations at once")
     parser.add_argument("netlists", nargs="*", type=Path)
     args = parser.parse_args()
 
@@ -260,6 +371,11 @@ def main():
             need_file(path)
         for netlist in args.netlists:
             need_file(netlist)
+        if args.chains and len(args.chains) != len(args.netlists):
+            raise CheckError(f"{len(args.chains)} chain reports for {len(args.netlists)} netlists")
+        reports = args.chains or [netlist.parent / "reports" / "scan_chains.txt" for netlist in args.netlists]
+        for report in reports:
+            need_file(report)
         macros = macro_models(design)
 
         results = []
@@ -269,12 +385,30 @@ def main():
 
         results.append(check_faults(design, args.out, macros))
 
-        for number, netlist in enumerate(args.netlists):
-            out = args.out / f"netlist{number}"
-            cells = cell_models(netlist, out / "cells")
-            passed, _ = simulate(f"netlist{number}", [netlist, *macros, *cells], out)
-            print(f"{'PASS' if passed else 'FAIL'}  netlist {netlist}")
-            results.append(passed)
+        # Netlist runs and the scan faults of the first netlist, side by side
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            pending = []
+            for number, (netlist, report) in enumerate(zip(args.netlists, reports)):
+                out = args.out / f"netlist{number}"
+                chains = chain_report(report)
+                print(f"  netlist{number}: chains from {report}")
+                write_scan_settings(out, chains)
+                cells = cell_models(netlist, out / "cells")
+                clean = pool.submit(simulate, f"netlist{number}", [netlist, *macros, *cells], out, echo=False)
+                faults = []
+                if number == 0:
+                    for kind, chain in SCAN_FAULTS:
+                        faults.append((kind, chain, pool.submit(run_scan_fault, kind, chain, netlist, chains,
+                                                                out / f"scan_fault_{kind}", macros, cells)))
+                pending.append((number, netlist, clean, faults))
+
+            for number, netlist, clean, faults in pending:
+                passed, lines = clean.result()
+                show(f"netlist{number}", lines)
+                print(f"{'PASS' if passed else 'FAIL'}  netlist {netlist}")
+                results.append(passed)
+                for kind, chain, fault in faults:
+                    results.append(judge_scan_fault(kind, chain, netlist, *fault.result()))
     except CheckError as error:
         print(f"ERROR {error}")
         return 1

@@ -16,7 +16,7 @@ module four_state_tb;
   logic                     core_rst_n;
   logic                     fab_rst_n;
   logic                     scan_en;
-  logic [7:0]               scan_in;
+  wire  [7:0]               scan_in;
   logic [7:0]               scan_out;
   logic [SEG_DATA_W-1:0]    seg_tdata;
   logic [SEG_KEEP_W-1:0]    seg_tkeep;
@@ -52,8 +52,12 @@ module four_state_tb;
 
   trento_cse dut (.*);
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
-  always #(FAB_HALF_NS) fab_clk = ~fab_clk;
+  // Functional clocks first, scan shift at 100 MHz later
+  realtime core_half_ns = CORE_HALF_NS;
+  realtime fab_half_ns = FAB_HALF_NS;
+
+  always #(core_half_ns) core_clk = ~core_clk;
+  always #(fab_half_ns) fab_clk = ~fab_clk;
 
   // Read by the clock gate model
   logic gates_settled = 1'b0;
@@ -102,8 +106,8 @@ module four_state_tb;
   `include "four_state_registers.svh"
 `endif
 
-  // scan_out is not judged. In the final netlist it carries each chain's last
-  // flop, which only shift reads, and which no reset need clear.
+  // scan_out is judged in the scan flush below, not here. In a netlist it
+  // carries each chain's last flop, which no reset clears.
   always @(negedge core_clk) begin
     if (checking) begin
       core_samples++;
@@ -129,6 +133,109 @@ module four_state_tb;
     end
   end
 
+  // Scan flush
+  // Both clocks drop to 100 MHz with scan_en high. Each chain is filled twice,
+  // with one value and then its complement, for the longest chain and a margin.
+  // Once a chain's own length has passed, scan_out must be known and equal to
+  // the value shifted in, complemented where the chain report says so. The
+  // script writes the chain lengths and polarities, or for the RTL, whose
+  // scan_out is a tie, the tie value with no length.
+  localparam realtime SHIFT_HALF_NS = 5.0;
+  localparam logic [7:0] FLUSH_VALUE = 8'b1010_0101;
+  localparam logic [7:0] CORE_CHAINS = 8'b0111_1111;
+
+  `include "four_state_scan.svh"
+
+  int   scan_samples [8];
+  int   scan_unknown [8];
+  int   scan_wrong [8];
+  int   unknown_scan_in = -1;
+  logic [7:0] core_scan_in;
+  logic [7:0] fab_scan_in;
+
+  string failures = "";
+
+  assign scan_in = (core_scan_in & CORE_CHAINS) | (fab_scan_in & ~CORE_CHAINS);
+
+  function automatic logic expected_out(input int chain, input logic value);
+    return SCAN_TIED ? SCAN_TIE_VALUE[chain] : value ^ SCAN_OUT_INVERTED[chain];
+  endfunction
+
+  task automatic flush_domain(input bit fabric);
+    logic [7:0] chains;
+    logic [7:0] value;
+    logic       wanted;
+
+    chains = fabric ? ~CORE_CHAINS : CORE_CHAINS;
+    for (int phase = 0; phase < 2; phase++) begin
+      value = phase ? ~FLUSH_VALUE : FLUSH_VALUE;
+      for (int cycle = 0; cycle < SCAN_FLUSH_CYCLES; cycle++) begin
+        if (fabric) begin
+          @(negedge fab_clk);
+        end else begin
+          @(negedge core_clk);
+        end
+
+        // cycle rising edges have shifted value in so far
+        for (int chain = 0; chain < 8; chain++) begin
+          if (chains[chain] && cycle >= SCAN_LENGTH[16*chain +: 16]) begin
+            wanted = expected_out(chain, value[chain]);
+            scan_samples[chain]++;
+            if ($isunknown(scan_out[chain])) begin
+              if (scan_unknown[chain] == 0) begin
+                $display("FOUR-STATE X scan output scan_out[%0d] at flush cycle %0d of pass %0d, %t", chain, cycle, phase, $realtime);
+              end
+              scan_unknown[chain]++;
+            end else if (scan_out[chain] !== wanted) begin
+              if (scan_wrong[chain] == 0) begin
+                $display("FOUR-STATE WRONG scan output scan_out[%0d] is %b, not %b, at flush cycle %0d of pass %0d, %t",
+                         chain, scan_out[chain], wanted, cycle, phase, $realtime);
+              end
+              scan_wrong[chain]++;
+            end
+          end
+        end
+
+        for (int chain = 0; chain < 8; chain++) begin
+          if (chains[chain]) begin
+            if (fabric) begin
+              fab_scan_in[chain] = chain == unknown_scan_in ? 1'bx : value[chain];
+            end else begin
+              core_scan_in[chain] = chain == unknown_scan_in ? 1'bx : value[chain];
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic scan_flush();
+    if ($value$plusargs("unknown_scan_in=%d", unknown_scan_in)) begin
+      $display("FOUR-STATE scan_in[%0d] driven unknown in the flush", unknown_scan_in);
+    end
+    core_half_ns = SHIFT_HALF_NS;
+    fab_half_ns = SHIFT_HALF_NS;
+    core_scan_in = FLUSH_VALUE;
+    fab_scan_in = FLUSH_VALUE;
+    scan_en = 1'b1;
+    fork
+      flush_domain(1'b0);
+      flush_domain(1'b1);
+    join
+
+    for (int chain = 0; chain < 8; chain++) begin
+      $display("FOUR-STATE scan chain %0d: %0d of %0d flush cycles judged in each of 2 passes, %0d unknown, %0d wrong, %s",
+               chain, scan_samples[chain] / 2, SCAN_FLUSH_CYCLES, scan_unknown[chain], scan_wrong[chain],
+               SCAN_TIED ? $sformatf("tie %b", SCAN_TIE_VALUE[chain])
+                         : $sformatf("length %0d, out inverted %b", SCAN_LENGTH[16*chain +: 16], SCAN_OUT_INVERTED[chain]));
+      if (scan_samples[chain] == 0) begin
+        failures = {failures, $sformatf(" scan_out[%0d] never judged,", chain)};
+      end else if (scan_unknown[chain] != 0 || scan_wrong[chain] != 0) begin
+        failures = {failures, $sformatf(" scan_out[%0d],", chain)};
+      end
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
 
@@ -136,7 +243,8 @@ module four_state_tb;
     core_rst_n = 1'bx;
     fab_rst_n = 1'bx;
     scan_en = 1'bx;
-    scan_in = 'x;
+    core_scan_in = 'x;
+    fab_scan_in = 'x;
     seg_tdata = 'x;
     seg_tkeep = 'x;
     seg_tlast = 1'bx;
@@ -192,11 +300,17 @@ module four_state_tb;
     $display("FOUR-STATE checked %0d core and %0d fabric samples, ready %b/%b, %0d unknown samples, %0d unknown gate enables, %0d unknown registers",
              core_samples, fab_samples, seg_tready, idret_ready, unknown_samples, unknown_enables, unknown_registers);
     if (seg_tready !== 1'b1 || idret_ready !== 1'b1) begin
-      $display("FOUR-STATE FAIL the init sequence did not end");
+      failures = {failures, " the init sequence did not end,"};
     end else if (unknown_samples != 0 || unknown_enables != 0 || unknown_registers != 0) begin
-      $display("FOUR-STATE FAIL");
-    end else begin
+      failures = {failures, " unknown after reset,"};
+    end
+
+    scan_flush();
+
+    if (failures == "") begin
       $display("FOUR-STATE PASS");
+    end else begin
+      $display("FOUR-STATE FAIL%s", failures);
     end
     $finish;
   end
