@@ -105,7 +105,7 @@ then the team's own checks of what the command does not judge:
 | Target | Check |
 |---|---|
 | `scan-shift` | Shift through all eight scan chains of the final netlist in Verilator, against the order and polarity in `reports/scan_chains.txt` |
-| `four-state-final` | Four-state Icarus run of the RTL and the final netlist, with no control output unknown after reset |
+| `four-state-final` | Four-state Icarus run of the RTL and the final netlist, with no control output unknown after reset, then a scan flush at 100 MHz after which every `scan_out` bit must be known and equal to the value shifted in (on the RTL, whose `scan_out` is a tie, known and 0) |
 | `check-cells` | SLVT share of instances, utilization against the starting 53%, and the 1.3:1 outline |
 | `check-clock-tree` | Insertion delay and skew of both trees at SS, TT and FF, every port register within 5% of the period of its clock's mean arrival, LVT flops and clock buffers, and clock-pin slew at every pin of the tree (60 ps at TT) |
 | `check-ir` | Static IR drop at 1.25 times the workload's power on the bump feed points, only on a database that sign-off's report judged |
@@ -118,6 +118,12 @@ route with its repairs 35 minutes, detailed routing 47 minutes, at a peak
 of 32.3 GB), and the ECO round ran 69 minutes before it was killed
 (`runs/15_release_run.rst`). No `make signoff` of the current flow has yet
 run to its end with its ECO round.
+
+`make formal-counter` runs by hand, outside CI and `make signoff`. It checks
+the event counters of `cse_regs` in SymbiYosys (see "Open items") and fails
+when a task fails or stays undecided or a tool is missing, and
+`make formal-counter-fault` shows it failing on a copy of the RTL without the
+saturation guard.
 
 `build/` may be a link to a folder elsewhere. Nothing built is committed.
 
