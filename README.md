@@ -190,8 +190,17 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   load, since their arcs are fitted on the top that reads them back.
 - The SRAM views are typical only, so every SRAM timing and power figure,
   and the IR drop, is an estimate.
-- The four-state check does not judge `scan_out`. In the final netlist it
-  carries each chain's last flop, which only shift reads and no reset clears.
+- The four-state check judges `scan_out` only in a scan flush after its
+  reset judgement, because each bit carries a chain's last flop, which no
+  reset clears. Both clocks run at 100 MHz with `scan_en` high, and each
+  chain is filled with a known value and then its complement for the longest
+  chain and 100 cycles more. Once its own length has passed, every
+  `scan_out` bit must be known and equal to the value shifted in, at the
+  chain report's polarity. On the finish netlist of the release run of
+  record 15 all eight chains passed, and a `scan_in` driven unknown and a
+  chain cut at one scan input were caught (4 min 26 s in all). The flush does
+  not measure a chain's length or order, which the scan shift does. The
+  RTL's `scan_out` is a tie, so there the flush only finds it known and 0.
 - One mutant of the default draw survives, and the checks pass with it. It
   sets bit 14 of the parsed MSS when no MSS option starts in the first window
   of the option walk, and every later use takes the MSS only under its
