@@ -209,4 +209,13 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   counter, which takes 2^32 events, over six hours of the bench at its
   speed. A preload from the bench is not an option: sign-off's bench rules
   bar a bench that reaches inside the design, and the same bench runs on
-  flat netlists.
+  flat netlists. `make formal-counter` covers the branch in SymbiYosys
+  instead, on `cse_regs` alone with a functional model of the kit clock
+  gate. Its start state is free, with no reset first, because from reset all
+  ones is 2^32 events away. Each of the 17 counters is seen to reach all
+  ones on an event, hold it over two more events and then clear or reset to
+  0, and k-induction on z3 and PDR prove that a full counter stays full
+  until a clear or reset and that either brings it to 0. On the RTL at
+  c10709f every task passed in 45 s, and with the saturation guard removed
+  every task failed. The bench's coverage still counts the branch as
+  missed, and the event sources outside `cse_regs` are not part of the check.
