@@ -33,6 +33,8 @@ ci:
 	$(MAKE) test
 	$(MAKE) signoff-quick
 	$(MAKE) four-state
+	$(MAKE) formal-counter
+	$(MAKE) formal-counter-fault
 	$(MAKE) flow-ci
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan

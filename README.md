@@ -119,10 +119,10 @@ of 32.3 GB), and the ECO round ran 69 minutes before it was killed
 (`runs/15_release_run.rst`). No `make signoff` of the current flow has yet
 run to its end with its ECO round.
 
-`make formal-counter` runs by hand, outside CI and `make signoff`. It checks
-the event counters of `cse_regs` in SymbiYosys (see "Open items") and fails
-when a task fails or stays undecided or a tool is missing, and
-`make formal-counter-fault` shows it failing on a copy of the RTL without the
+CI also runs `make formal-counter`, which checks the event counters of
+`cse_regs` in SymbiYosys (see "Open items") and fails when a task fails or
+stays undecided or a tool is missing, and `make formal-counter-fault`, which
+passes only when the same job fails on a copy of the RTL without the
 saturation guard.
 
 `build/` may be a link to a folder elsewhere. Nothing built is committed.
