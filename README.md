@@ -84,7 +84,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the reference model's tests, `signoff run signoff/trento_cse.toml
 --only lock,design,bench,coverage,mutants`, the four-state reset check in
-Icarus, the flow through global placement (which fails on an unconstrained
+Icarus, the formal check of the event counters with its planted fault, the flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
 floorplan and scan target check with its planted faults. It takes about
