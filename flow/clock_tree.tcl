@@ -512,7 +512,7 @@ proc repeat_long_clock_nets {net_name levels max_um master_name} {
         for {set step 1} {$step <= $count} {incr step} {
           set share [expr {double($step) / ($count + 1)}]
           set name "${net_name}_repeat_${level}_${index}_$step"
-          set buffer [odb::dbInst_create $block $master $name]
+          set buffer [odb::dbInst_create $block $master "${name}_buffer"]
           $buffer setLocation [expr {round($from_x + $share * ($x - $from_x))}] [expr {round($from_y + $share * ($y - $from_y))}]
           $buffer setPlacementStatus PLACED
           set next [odb::dbNet_create $block $name]

@@ -154,4 +154,5 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $fixed clock buffers and gates fixed in place"
 
+check_name_clashes
 write_db $out/cts.odb

@@ -93,6 +93,7 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_db $out/final.odb
 write_def $out/final.def
+check_name_clashes
 write_verilog -remove_cells $physical $out/final.v
 
 # Timing on extracted wires, after the database is written, because

@@ -44,6 +44,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_db $out/final.odb
 write_db $out/finish.odb
 write_def $out/final.def
+check_name_clashes
 write_verilog -remove_cells $physical $out/final.v
 
 # Timing on extracted wires, after the database is written, because

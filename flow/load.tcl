@@ -150,3 +150,23 @@ proc buffer_bare_ports {tag} {
   }
   return $added
 }
+
+# Verilog keeps one name space for a module's wires and instances, so a net
+# named like an instance breaks every reader of the netlist. The tree
+# stage's first repeaters did that in the release run of record 16.
+proc check_name_clashes {} {
+  set block [ord::get_db_block]
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[dict exists $names [$net getName]]} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "[llength $clashes] nets are named like instances: [lrange $clashes 0 4]"
+  }
+}
