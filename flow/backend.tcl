@@ -96,6 +96,7 @@ proc read_stage {odb} {
 
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
+  set_max_fanout $::max_fanout [current_design]
   unset_case_analysis [get_ports scan_en]
 }
 

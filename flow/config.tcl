@@ -89,6 +89,13 @@ set route_adjustment 0.25
 
 # Placement
 set ideal_clock_slew_ps 50
+
+# Fanout limit for the electrical repair. In the release run of record 16
+# one buffer drove 115 loads spread over the parser, and the far loads saw
+# 343 ps of slew at FF on sign-off's extraction (limit 320 ps) and a NAND2
+# delay of 162 ps on the worst setup path. Neither Liberty nor the SDC
+# limits fanout, and 246 nets had more than 48 loads.
+set max_fanout 48
 set timing_reweight_overflow 30
 set place_density 0.62
 set slvt_share_limit 0.25

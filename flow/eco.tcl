@@ -89,6 +89,8 @@ set start_figures [list [corner_slack ss max] [corner_slack ff min]]
 lassign [corner_slack ss max] setup_wns
 lassign [corner_slack ss min] slow_hold_wns
 lassign [corner_slack ff min] fast_hold_wns
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations"
 
 # Nets that the detailed route left in violation, which the route stage
 # stops after a fixed count of passes. Their wires go with the changed nets'.
@@ -118,7 +120,7 @@ proc route_violation_nets {report} {
 set violation_nets [route_violation_nets $out/reports/drt_drc.rpt]
 puts "eco: [llength $violation_nets] nets in routing violations: [join $violation_nets { }]"
 
-if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && ![llength $violation_nets] && !$port_buffers} {
+if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && !$electrical && ![llength $violation_nets] && !$port_buffers} {
   puts "eco: no violations, the database stays as it is"
   file copy -force $out/reports/eco_start.txt $out/reports/eco.txt
   exit

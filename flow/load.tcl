@@ -29,6 +29,7 @@ proc read_corners {corners} {
 # buffer through the whole clock net and reads setup times of 800 ps.
 proc read_constraints {} {
   read_sdc $::env(FLOW_SDC)
+  set_max_fanout $::max_fanout [current_design]
   if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
     set_clock_transition $::ideal_clock_slew_ps [all_clocks]
   }
