@@ -12,6 +12,7 @@ import odb
 
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 INSTANCE = re.compile(r"^\s+(\S+)\s+(\S+)\s+\([.)]")
+DECLARATION = re.compile(r"^\s*(?:wire|input|output)\s+(?:\[[^]]*\]\s*)?(\S+?)\s*;", re.MULTILINE)
 
 
 def main(arguments):
@@ -34,6 +35,15 @@ def main(arguments):
     faults = [f"{master}: {found[master]} instances against {expected[master]}"
               for master in sorted(expected.keys() | found.keys()) if found[master] != expected[master]]
     physical = sum(count for master, count in found.items() if PHYSICAL.match(master))
+
+    # Verilog keeps wires, ports and instances in one name space, which
+    # OpenSTA does not enforce but synthesis and equivalence tools do
+    declared = set(DECLARATION.findall(text))
+    instances = [match.group(2) for match in map(INSTANCE.match, text.splitlines())
+                 if match and match.group(1) not in ("module", "input", "output", "wire")]
+    clashes = [name for name in instances if name in declared]
+    if clashes:
+        raise SystemExit(f"{netlist}: {len(clashes)} instances are named like a wire or port: {' '.join(clashes[:5])}")
     print(f"{netlist}: {sum(found.values())} instances of {len(found)} masters, {physical} physical-only")
     for fault in faults[:20]:
         print(f"  {fault}")
