@@ -11,69 +11,67 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of the release run, cells in grey and the eight SRAMs named](runs/15_finish.png)
+![Routed trento_cse of the release run, cells in grey and the eight SRAMs named](runs/16_final.png)
 
 The block is **not signed off**. The last release run, `make signoff` from
-a clean clone of b0c5df4, built the block from synthesis through the clock
-tree, global and detailed routing, fill and the GDS, and its detailed route
-ended clean by itself in six passes (`runs/15_release_run.rst`). Its ECO
-round was killed for memory while a second sign-off run had been started
-beside it by hand, so, as the target is written, `make signoff` judged the
-finish stage's database, before the ECO round. The verdict is SIGNOFF FAIL
-with 25 checks passed. `clocks` fails only because
-its pending row is now empty, and `record` because the figures moved from
-record 11's. Two items stay open in `signoff/pending`:
+a clean clone of cab9f98, ran whole in 3 h 13 min: synthesis, the clock
+tree, global and detailed routing (clean by itself in seven passes), the
+ECO round (829 nets routed again, clean in five passes), sign-off, the own
+checks and the hand-off (`runs/16_release_run.rst`). Its verdict was
+SIGNOFF FAIL with 18 checks passed, because the tree stage had named 30
+clock repeater nets like their buffers, which every Verilog reader of
+sign-off refused. The names are mended in the flow since (274bca9).
 
-- slack: setup misses by 4.1 ps at SS on 2 of 26,886 endpoints; hold is
+Sign-off of that run's final database with the 30 buffers renamed in a
+scratch copy, and nothing else changed, gives SIGNOFF FAIL with 26 checks
+passed: `record` fails because the figures moved from record 11's, and two
+items stay open in `signoff/pending`:
+
+- slack: setup misses by 9.2 ps at SS on 14 of 26,886 endpoints; hold is
   met at every corner in both modes;
-- electrical: 10 pins at FF are up to 5.3 ps over Liberty's slew limit,
-  and 16 ports meet logic without a buffer.
+- electrical: 39 pins at FF and 4 at TT are up to 23 ps over Liberty's slew
+  limit.
 
-The hand-off views (`make handoff`) of that database read back 17 of 17
-with the current target. Of the own checks, the scan shift, the four-state
-check, the cell check and the IR check pass, and the clock-tree check fails on three pins inside the
-tree whose slew at TT is up to 68.6 ps (limit 60 ps); every register clock
-pin meets it.
-
-The ECO round mended both on the flow's own extraction (setup +11.8 ps at
-SS, 16 port buffers) before it was killed, but its hold repair had added
-422 delay cells, and its route was converging slowly. The flow has since moved the port buffers to the tree stage
-and cut the ECO round's hold margin (d8feb26, fe94a10); those changes have
-not been through a release run.
+Both come from one net of 115 loads over the parser, driven by a single
+buffer. The flow now keeps every net to 48 loads in its electrical repairs,
+and the ECO round now runs on slew misses alone (39fb161); neither change
+has been through a release run. Every own check passes on that database,
+the clock-tree check among them (slew 57.5 ps at TT, insertion 308.7 ps at
+SS), and the run's hand-off read back 17 of 17.
 
 ## Targets and results
 
 Unless named otherwise, figures come from the full `signoff run` of the
-release run's finish-stage database and GDS, built by `make signoff` from a
-clean clone of b0c5df4 and judged on that checkout
-(`runs/15_release_run.rst`). Later commits change the flow in the two ways
-above and the documents. Timing is on sign-off's extraction with the SDC's
-5% OCV derates and uncertainty, and rests on the typical-only fakeram views
-derated by 10%. SRAM power is the specification's estimate, so power and IR
-drop are estimates too.
+final database and GDS of the release run of cab9f98, with the 30 repeater
+buffers renamed (`runs/16_release_run.rst`), judged on that checkout. Later
+commits change the flow in the ways above and the documents. Timing is on
+sign-off's extraction with the SDC's 5% OCV derates and uncertainty, and
+rests on the typical-only fakeram views derated by 10%. SRAM power is the
+specification's estimate, so power and IR drop are estimates too. The own
+checks are the current checkout's, run on the same database.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup, func | 0 ps | -4.1 ps at SS (2 endpoints), +125.1 at TT, +176.1 at FF | sign-off run |
-| Hold, func and shift | 0 ps | +11.7 ps at SS, +6.9 at TT, +1.2 at FF | sign-off run |
-| Setup, shift | 0 ps | +587.9 ps at SS | sign-off run |
-| Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 263.1 ps (201.0 at TT, 165.9 at FF) | sign-off run |
-| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 34.6 ps at SS, 27.1 at TT, 22.7 at FF | sign-off run |
-| Clock-pin slew at TT | 60 ps at every pin of the tree | 55.6 ps at register clock pins, none over; 68.6 ps inside the tree, 3 pins over | sign-off run; `make check-clock-tree` |
-| Slew and capacitance | Liberty's | 10 pins over the slew limit at FF (325.3 ps against 320 ps), none at SS or TT; capacitance met | sign-off run |
-| Buffer at each port that switches | every port | 16 ports without one | sign-off run |
-| Static IR drop | 2.4% at the workload's power | 1.00% VSS, 1.18% VDD at 47.78 mW | sign-off run |
-| Static IR drop at 1.25 x the workload's power | 3% | 1.51% VDD, 1.27% VSS at 59.72 mW (27.50 mW of it the SRAM estimate); worst at the clock tree's top buffer | `make check-ir` on the same database |
+| Setup, func | 0 ps | -9.2 ps at SS (14 endpoints), +119.7 at TT, +167.6 at FF | sign-off run |
+| Hold, func and shift | 0 ps | +8.9 ps at SS, +6.0 at TT, +2.1 at FF | sign-off run |
+| Setup, shift | 0 ps | +520.1 ps at SS | sign-off run |
+| Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 308.7 ps (235.0 at TT, 193.1 at FF) | sign-off run |
+| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 31.2 ps at SS, 23.7 at TT, 19.3 at FF | sign-off run, `make check-clock-tree` |
+| Clock-pin slew at TT | 60 ps at every pin of the tree | 57.5 ps | sign-off run, `make check-clock-tree` |
+| Slew and capacitance | Liberty's | 39 pins over the slew limit at FF and 4 at TT (342.9 ps against 320 ps), none at SS; capacitance met | sign-off run |
+| Buffer at each port that switches | every port | met | sign-off run |
+| Static IR drop | 2.4% at the workload's power | 1.13% VDD, 1.01% VSS at 48.24 mW | sign-off run |
+| Static IR drop at 1.25 x the workload's power | 3% | 1.44% VDD, 1.28% VSS at 60.30 mW (27.50 mW of it the SRAM estimate) | `make check-ir` |
 | DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the rules that stock blocks break; LVS clean | sign-off run |
-| SLVT share of instances | 25% | 0.81% (526 of 64,791) | `make check-cells` on the same database |
-| Scan chains | every chain shifts | 8 of 8 chains shift clean (1,792 or 1,793 flops on core_clk, 100 on fab_clk) | `make scan-shift` on the same database |
+| SLVT share of instances | 25% | 0.94% (640 of 68,420) | sign-off run, `make check-cells` |
+| Scan chains | every chain shifts | 8 of 8 chains shift clean (1,792 or 1,793 flops on core_clk, 100 on fab_clk) | `make scan-shift` |
 | IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
 | IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
 | SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | sign-off run, bench run `latency` |
-| Cells | 100,000 (planned 50,000) | 64,791 placed (56,324 after synthesis) | sign-off run |
-| Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 53.0% at floorplan, 55.3% routed; 245.1 x 188.7 um (46,259 um2) | floorplan check, sign-off run |
-| Power at the workload | | 47.78 mW at TT, of which 22.1 mW the SRAM estimate | sign-off run |
-| Coverage | 90% lines and branches | 100% lines, 99.7% branches (321 of 322) | sign-off run |
+| Cells | 100,000 (planned 50,000) | 68,420 placed (56,324 after synthesis) | sign-off run |
+| Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 53.8% at placement, 55.8% routed; 245.1 x 188.7 um (46,259 um2) | sign-off run |
+| Power at the workload | | 48.24 mW at TT, of which 22.1 mW the SRAM estimate | sign-off run |
+| Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off run |
 
 ## Building and testing
@@ -112,12 +110,11 @@ then the team's own checks of what the command does not judge:
 
 Each of them fails on a missing input or an unparsed line, and each has been
 seen to fail on planted faults (`make own-check-faults`). The target fails
-when the command's verdict is FAIL or any own check fails. In the release
-run the stages before the ECO round took 1 h 40 min on 15 cores (global
-route with its repairs 35 minutes, detailed routing 47 minutes, at a peak
-of 32.3 GB), and the ECO round ran 69 minutes before it was killed
-(`runs/15_release_run.rst`). No `make signoff` of the current flow has yet
-run to its end with its ECO round.
+when the command's verdict is FAIL or any own check fails. The release run
+of record 16 took 3 h 13 min on 8 threads from a clean clone (global route
+with its repairs 60 minutes, detailed route 46 minutes at a peak of
+32.5 GB, the ECO round's route 30 minutes, sign-off with the own checks
+and the hand-off about 29 minutes; `runs/16_release_run.rst`).
 
 CI also runs `make formal-counter`, which checks the event counters of
 `cse_regs` in SymbiYosys (see "Open items") and fails when a task fails or
@@ -161,26 +158,20 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- The release run's ECO round. Its hold repair kept a 10 ps margin on a
-  block that met hold at FF by 4.4 ps and added 422 delay cells, so 2,997
-  nets were routed again, and its detailed route was converging slowly
-  (13,011 and 5,622 violations, then 5,925 after a restart) when the kernel
-  killed it for memory at 31.8 GB, with a second sign-off run beside it. The
-  margin is now 2 ps in the round and 15 ps before routing (fe94a10), and
-  the ports are buffered at the tree stage (d8feb26); neither change has
-  been through a release run.
-- Setup at SS on the finish database misses by 4.1 ps on two endpoints
-  (`g_engine[2].u_siphash.done` to `resolved_data[40]`), and ten pins at
-  FF are up to 5.3 ps over Liberty's slew limit. The ECO round's threshold
-  swap took setup to +11.8 ps on the flow's extraction.
-- Clock-pin slew at TT is 68.6 ps at three level-3 buffer inputs on the
-  top buffer's net, which spans the block (limit 60 ps at every pin of the
-  tree). The mean insertion of 263.1 ps at SS is 7 ps below the check's aim
-  band of 270 to 330 ps.
-- The leaf drivers of the clock tree spread from 19 ps (a gate clone with one
-  or two registers) to 63 ps of delay, and that is most of the skew left.
-- Run time: no `make signoff` of the current flow has run to its end, so
-  the five-hour aim is not shown. The detailed route peaks at 32 GB.
+- The release run's sign-off. The repeater nets' names broke it, and the
+  figures above come from a renamed copy of its database. The next release
+  run must give them itself, and `runs/signoff.csv` must then be recorded
+  from it, since the `record` check still holds record 11's figures.
+- Setup at SS misses by 9.2 ps on 14 endpoints, all behind
+  `u_parser.holding`, whose buffer drives 115 loads; the same net puts 39
+  pins at FF over Liberty's slew limit. The fanout limit of 48 and the
+  ECO round's new gate (39fb161) target both and have not been through a
+  release run.
+- Global route takes an hour, most of it hold repair at a 15 ps margin,
+  which inserts two buffers an iteration (1,635 buffers). The whole run
+  still ends in 3 h 13 min, and the detailed route peaks at 32.5 GB.
+- The ECO round's global route charges the kept wires (record 16), but its
+  zero overflow says nothing about crowding inside a GCell.
 - The clock-tree check and the flow read the kit's clock-gate views, whose
   enabled arc carries a condition on the test enable. In shift mode the
   timer then passes no clock through the gates, so the check's shift-mode
@@ -196,8 +187,9 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   chain is filled with a known value and then its complement for the longest
   chain and 100 cycles more. Once its own length has passed, every
   `scan_out` bit must be known and equal to the value shifted in, at the
-  chain report's polarity. On the finish netlist of the release run of
-  record 15 all eight chains passed, and a `scan_in` driven unknown and a
+  chain report's polarity. On the final netlist of the release run of
+  record 16 (renamed) and on the finish netlist of record 15 all eight
+  chains passed, and a `scan_in` driven unknown and a
   chain cut at one scan input were caught (4 min 26 s in all). The flush does
   not measure a chain's length or order, which the scan shift does. The
   RTL's `scan_out` is a tie, so there the flush only finds it known and 0.
