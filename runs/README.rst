@@ -204,6 +204,38 @@ are estimates.
      -
      - 0
      - 9,591 cells
+   * - `Repeaters on the clock trunk, and the ECO round's global route <16_release_run.rst>`_, global route
+     - global route with repairs, 1,635 hold buffers, 3,629 s
+     - +20.0
+     - 0
+     - +12.8 (FF)
+     - 0
+     -
+     - 9,813.7 cells
+   * - `Repeaters on the clock trunk, and the ECO round's global route <16_release_run.rst>`_, ECO round
+     - detailed route clean in seven passes, ECO route clean in five
+     - -16.0 before, +9.4 after (flow's estimates)
+     - -259.4 before
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 9,817.4 cells
+   * - `Repeaters on the clock trunk, and the ECO round's global route <16_release_run.rst>`_, sign-off of the run
+     - SIGNOFF FAIL, 18 passed: 30 repeater nets named like their buffers
+     - -11.7 (func, SS, partial parasitics)
+     -
+     -
+     -
+     - 0
+     - 9,817 cells
+   * - `Repeaters on the clock trunk, and the ECO round's global route <16_release_run.rst>`_, sign-off with the names mended
+     - SIGNOFF FAIL, 26 passed: record; open: slack, electrical
+     - -9.2 (func, SS)
+     - -70.3
+     - +2.1 (FF), +8.9 (SS)
+     -
+     - 0
+     - 9,817 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
