@@ -304,7 +304,12 @@ def report_item(report, check, item, path):
 def read_report(build, path):
     report = json.loads(need(path).read_text())
     database = need(build / "flow" / "final.odb")
-    recorded = report.get("inputs", {}).get(DATABASE)
+    inputs = report.get("inputs", {})
+    recorded = inputs.get(DATABASE)
+    if recorded is None:
+        # A run judged with -D flow=FOLDER names its own flow folder
+        named = [value for key, value in inputs.items() if key.endswith("/final.odb")]
+        recorded = named[0] if len(named) == 1 else None
     if recorded is None:
         raise Missing(f"{path} records no {DATABASE} among its inputs")
     if recorded != sha256(database):
