@@ -282,7 +282,11 @@ handoff-faults`` runs each read-back once on a planted bad input (see
 The figures in this section come from the hand-off of the release build's
 ECO database, the one signed off in the run record *Detailed route, finish
 and sign-off of the cloned tree*. On it all 17 read-backs pass, and ``make
-handoff`` took 582 s with two sessions at a time, from an empty work folder.
+handoff`` took 582 s with two sessions at a time, from an empty work folder. The release run of
+the run record *Repeaters on the clock trunk, and the ECO round's global
+route* built the views again from its final database, and all 17
+read-backs passed there too. The netlist read-back did not then see the 30
+repeater instances named like wires, which it now fails on.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +677,10 @@ notes, and every item that did not pass, are listed below in sign-off's own
 words, together with the slew bar of the project's clock-tree check. Items of
 the check ``record``, and a pending row under which nothing fails any more,
 concern the project's run table and its list of open misses, not the block.
-In the release run behind these tables the ECO round did not end, so the
-figures come from the finish stage's database, before the ECO round that
-would have buffered the bare ports and mended the setup miss.
+The release run behind these tables ran whole, ECO round included, but its
+tree stage had named 30 clock repeater nets like their buffers, which
+sign-off's Verilog readers refuse. The figures come from sign-off of its
+final database with those 30 buffers renamed and nothing else changed.
 
 .. include:: integration_figures.inc
    :start-after: .. begin-limits
