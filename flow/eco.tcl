@@ -130,6 +130,12 @@ if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && !$electrical && ![ll
 # estimates that the global-route stage repaired on ran below them. Sign-off
 # found 39 pins over Liberty's slew limit at SS on record 11's database
 # where the flow's own extraction found 4, hence the margin.
+#
+# The fanout limit is lifted first. On record 16's routed database it took
+# 733 buffers into 247 nets, threaded them between the repeaters that the
+# placement had put on long nets, and left setup at -45.8 ps at SS after
+# routing. The stages before routing hold the limit.
+set_max_fanout 100000 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 
 # Setup repair in two passes that change few wires. Threshold swaps first:
