@@ -306,3 +306,24 @@ The run took 3 h 13 min from a clean clone with nothing else heavy beside
 it, inside the five hours. Global route with its hold repair (60 min) and
 detailed route (46 min) are the two long stages, and the ECO round's route
 took 30 minutes for 829 nets.
+
+The fanout limit in an ECO round
+--------------------------------
+
+A scratch ECO round ran the flow's ``eco.tcl`` and ``eco_route.tcl`` with
+the fanout limit on the renamed final database, with sign-off's parasitics
+of that database. Its electrical repair found 2 slew violations and 246
+fanout violations and put 733 buffers into 247 nets, and with 57 threshold
+swaps it reached +5.1 ps of setup on its estimates. But 26,456 nets had to
+be routed again (41 minutes, 33.4 GB, seven passes to 0 violations), and on
+the flow's extraction of the result setup read -45.8 ps at SS (TNS
+-2,189 ps). The repair had threaded its buffers between the repeaters that
+the placement stage had put along long parser nets::
+
+    21.27  505.50 ^ place5404/Y (BUFx6f_ASAP7_75t_SL)
+    79.40  584.89 ^ fanout15540/Y (BUFx3_ASAP7_75t_L)
+    72.28  657.17 ^ place5403/Y (BUFx3_ASAP7_75t_SL)
+    83.26  740.43 ^ fanout15481/Y (BUFx3_ASAP7_75t_L)
+
+The ECO round now lifts the fanout limit before its electrical repair, and
+the stages before routing hold it. Sign-off was not run on this database.
