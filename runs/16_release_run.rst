@@ -327,3 +327,50 @@ the placement stage had put along long parser nets::
 
 The ECO round now lifts the fanout limit before its electrical repair, and
 the stages before routing hold it. Sign-off was not run on this database.
+
+Trial of the fanout limit through global route
+----------------------------------------------
+
+The fanout limit of 48 at every stage before routing (39fb161) was tried
+from synthesis through the recover stage in a clean build on 8 threads,
+beside the scratch ECO round above:
+
+.. list-table:: The release run against the trial with the fanout limit (SS on the stage's estimates unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Trial
+   * - Cells after placement, buffers
+     - 58,950, 5,505
+     - 59,038, 5,593
+   * - Setup after the tree stage
+     - +38.4 ps
+     - +36.8 ps
+   * - Setup on global routes, before repair
+     - -20.9 ps (TNS -135.3)
+     - -17.4 ps (TNS -279.7)
+   * - Hold buffers of the global-route stage
+     - 1,635
+     - 643
+   * - End of the global-route stage, setup and hold at FF
+     - +20.0, +12.8 ps
+     - +19.3, +1.1 ps
+   * - Global-route stage
+     - 3,629 s
+     - 3,536 s
+   * - After the recover stage, setup and hold at FF
+     - +20.0, +15.0 ps
+     - +20.0, +15.0 ps
+   * - Cells after the recover stage
+     - 68,410
+     - 69,522
+   * - Largest fanout of a signal net
+     - 115
+     - 48
+
+The limit costs 88 buffers at placement and about 1,100 cells by the end of
+the recover stage, and leaves the stages' slack where it was. Whether it
+mends the slew and setup that sign-off found can only be seen on routed
+wires: the trial's detailed route and finish were started next, and a
+release run of the current flow has not been made.
