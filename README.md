@@ -164,9 +164,12 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   from it, since the `record` check still holds record 11's figures.
 - Setup at SS misses by 9.2 ps on 14 endpoints, all behind
   `u_parser.holding`, whose buffer drives 115 loads; the same net puts 39
-  pins at FF over Liberty's slew limit. The fanout limit of 48 and the
-  ECO round's new gate (39fb161) target both and have not been through a
-  release run.
+  pins at FF over Liberty's slew limit. The fanout limit of 48 before
+  routing and the ECO round's new gate (39fb161) target both. In a trial
+  through the recover stage the limit left the slack where it was (+20.0 ps
+  at SS, +15.0 ps hold at FF); on routed wires it has not been judged. The
+  ECO round itself lifts the limit, since a fanout repair on routed wires
+  cost 45 ps of setup (record 16).
 - Global route takes an hour, most of it hold repair at a 15 ps margin,
   which inserts two buffers an iteration (1,635 buffers). The whole run
   still ends in 3 h 13 min, and the detailed route peaks at 32.5 GB.
