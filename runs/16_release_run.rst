@@ -374,3 +374,32 @@ the recover stage, and leaves the stages' slack where it was. Whether it
 mends the slew and setup that sign-off found can only be seen on routed
 wires: the trial's detailed route and finish were started next, and a
 release run of the current flow has not been made.
+
+The trial's detailed route and finish ended at 19:40 (2,721 s, peak
+32.6 GB, clean in eight passes: 26204 4850 4011 262 20 3 3 0). On the
+flow's extraction of the routed trial, against the release run's routed
+database:
+
+.. list-table:: Routed, flow's extraction, before any ECO round
+   :header-rows: 1
+
+   * - Figure
+     - Release run
+     - Trial with the fanout limit
+   * - Setup, SS
+     - -16.0 ps (TNS -259.4)
+     - +12.8 ps (TNS 0)
+   * - Setup, FF
+     - +176.0 ps
+     - +174.2 ps
+   * - Hold, SS and FF
+     - +18.3, +7.1 ps
+     - -7.8, -3.8 ps, one endpoint (``pt_in_side[55]`` into the crossing's first stage)
+   * - Cells
+     - 68,410
+     - 69,522
+
+So the fanout limit takes setup from -16.0 to +12.8 ps on routed wires.
+The one hold miss at an input port is the ECO round's work, at its 2 ps
+margin. Sign-off, the ECO round and the own checks were not run on the
+trial, so its slew at FF on sign-off's extraction is not known.
