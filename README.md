@@ -166,8 +166,9 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   `u_parser.holding`, whose buffer drives 115 loads; the same net puts 39
   pins at FF over Liberty's slew limit. The fanout limit of 48 before
   routing and the ECO round's new gate (39fb161) target both. In a trial
-  through the recover stage the limit left the slack where it was (+20.0 ps
-  at SS, +15.0 ps hold at FF); on routed wires it has not been judged. The
+  through detailed routing the limit took routed setup on the flow's
+  extraction from -16.0 to +12.8 ps at SS, with one hold miss of 3.8 ps at
+  FF at an input port left for the ECO round; sign-off has not judged it. The
   ECO round itself lifts the limit, since a fanout repair on routed wires
   cost 45 ps of setup (record 16).
 - Global route takes an hour, most of it hold repair at a 15 ps margin,
