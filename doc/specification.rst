@@ -756,9 +756,10 @@ tree builder:
      - A clock gate or a leaf buffer for at most 24 registers within 40 um,
        at their centroid. Each RTL clock gate is cloned into as many gates
        as its registers need, all on the gate's own enable and test enable.
-       Registers that are not gated get a BUFx4 leaf buffer. Under 12
-       registers an ICGx2 or a BUFx2 serves, so that small clusters are not
-       clocked well ahead of full ones.
+       Registers that are not gated get a BUFx4 leaf buffer. An ICGx2
+       serves under 10 registers and a BUFx2 under 12, so that small
+       clusters are not clocked well ahead of full ones; an ICGx2 with 10
+       or 11 registers put up to 61.6 ps of slew on its clock pins at TT.
 
 A level gets repeaters when its farthest load lies more than 80 um from
 its driver, and then every net of the level gets them, so the cell count

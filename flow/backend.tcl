@@ -26,12 +26,17 @@ set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 
 # Leaf drivers: a clock gate or a leaf buffer for at most 24 registers
-# within 40 um (half perimeter), so that each drives about 15 fF. Under 12
-# registers the weaker cell serves, since at placement estimates an ICGx4
-# took 25 ps with three registers against 45 ps with 24.
+# within 40 um (half perimeter), so that each drives about 15 fF. Small
+# clusters get the weaker cell, since at placement estimates an ICGx4 took
+# 25 ps with three registers against 45 ps with 24. For a gate the weaker
+# cell serves under 10 registers: on sign-off's TT extraction of the fanout
+# trial's final database (run record 17), ICGx2 gates with 10 or 11
+# registers put 48.8 to 61.6 ps on their clock pins, 11 pins over the 60 ps
+# bar, while those with 9 or fewer stayed at or under 35.1 ps and every
+# ICGx4 at or under 51.4 ps. The BUFx2 leaves stayed at or under 45.8 ps.
 set clock_leaf_registers 24
 set clock_leaf_span_um 40
-set clock_gate_cells {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L 12}
+set clock_gate_cells {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L 10}
 set clock_leaf_buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L 12}
 
 # Levels above the leaves, from the leaves up: at most six loads to a

@@ -8,18 +8,19 @@ trento_cse,bench_ipv6_cycles_per_segment,8.5066
 trento_cse,bench_peak_end_ns,21368.3
 trento_cse,bench_peak_start_ns,13694.5
 trento_cse,bench_syn_latency_cycles,31
-trento_cse,cell_area_um2,10834.1
+trento_cse,cell_area_um2,9914.4
 trento_cse,core_area_um2,45791.5
 trento_cse,die_area_um2,46258.9
+trento_cse,die_aspect_ratio,1.29871
 trento_cse,excepted_endpoints,316
 trento_cse,exceptions,14
-trento_cse,hold_slack_ns,0.002985
+trento_cse,hold_slack_ns,0.003732
 trento_cse,ipv4_cycles_per_segment_at_six_engines,3.66807
 trento_cse,ipv6_cycles_per_segment_at_six_engines,5.67107
 trento_cse,max_delays_ns,5.177
 trento_cse,period_ns,0.909
-trento_cse,power_mw,51.7345
-trento_cse,setup_slack_ns,-0.033623
-trento_cse,synth_cells,57024
-trento_cse,timed_endpoints,54842
-trento_cse,wire_length_um,864474
+trento_cse,power_mw,48.227
+trento_cse,setup_slack_ns,0.012772
+trento_cse,synth_cells,56324
+trento_cse,timed_endpoints,56394
+trento_cse,wire_length_um,712584
