@@ -1,0 +1,177 @@
+Sign-off of the fanout trial, and the clock gates' size rule
+=============================================================
+
+Record 16 ended with a fanout limit of 48 before routing (39fb161), tried
+through detailed route and finish in a clean build, but never signed off.
+This round ran the trial's ECO round and sign-off, found one miss that the
+limit did not touch, fixed its cause in the tree stage and started the
+release run on the fix.
+
+ECO round and sign-off of the fanout trial
+------------------------------------------
+
+The trial's build was made at 274bca9 with the flow files of 39fb161 in the
+working tree (``flow/backend.tcl``, ``flow/config.tcl`` and
+``flow/load.tcl`` byte for byte equal to those of 0beff0b). Its checkout was
+then moved to 0beff0b, whose ECO round lifts the fanout limit, and ``make
+final`` ran the ECO round on the finish stage's database (19:56 to 20:28
+UTC, 8 threads). The stages before it were not run again: their stamps,
+which hash every input, matched.
+
+The round's repair read the flow's extraction of the routed database::
+
+    before repair setup ss WNS     12.8 ps  TNS        0.0 ps
+    before repair hold ff  WNS     -3.8 ps  TNS       -3.8 ps
+    after repair  setup ss WNS     12.8 ps  TNS        0.0 ps
+    after repair  hold ff  WNS      0.4 ps  TNS        0.0 ps
+
+It found 3 slew violations, no setup violation and 4 hold endpoints, and
+inserted 3 hold buffers (10 nets to route). Its detailed route ended with 0
+violations, and took 1,790 s and 32.9 GB for those 10 nets, since it runs
+its passes over the whole block.
+
+``make signoff-command`` then judged the trial's final database (20:29 to
+20:46 UTC):
+
+    SIGNOFF FAIL trento_cse (not signed off): 25 passed; failed: slack, clocks, electrical, record
+
+Slack and electrical failed only on their pending rows::
+
+    fail pending/*: nothing fails under the pending row trento_cse:slack: remove the row
+    fail pending/*: nothing fails under the pending row trento_cse:electrical: remove the row
+
+``record`` failed on record 11's figures (cell area, power, setup slack,
+endpoints, wire length, and the die aspect ratio missing). The one real
+miss was the clock-pin slew at TT::
+
+    fail slew/func/TT: 61.621 ps (at most 60), u_result.context_held[465]$_DFF_P_/CLK; 11 of 12650 pins over
+
+.. list-table:: Sign-off of the fanout trial's final database, against the renamed database of record 16
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Record 16, renamed
+   * - Setup, func, SS / TT / FF
+     - +12.8 / +127.6 / +178.8 ps
+     - -9.2 / +119.7 / +167.6 ps
+   * - Setup, shift, SS
+     - +532.8 ps
+     - +520.1 ps
+   * - Hold, both modes, SS / TT / FF
+     - +9.5 / +8.2 / +3.7 ps
+     - +8.9 / +6.0 / +2.1 ps
+   * - Slew and capacitance over Liberty's limits
+     - none (worst slew 314.6 ps at SS against 320)
+     - 39 pins at FF, 4 at TT
+   * - core_clk mean arrival, SS / TT / FF
+     - 296.3 / 223.5 / 182.7 ps
+     - 308.7 / 235.0 / 193.1 ps
+   * - Port-register spread, SS / TT / FF (bar 45.45 ps)
+     - 39.0 / 31.8 / 27.7 ps
+     - 31.2 / 23.7 / 19.3 ps
+   * - Worst clock-pin slew at TT (bar 60 ps)
+     - 61.6 ps, 11 pins over
+     - 57.5 ps
+   * - Power at the workload
+     - 48.23 mW
+     - 48.24 mW
+   * - IR drop, VDD / VSS
+     - 1.05 / 0.92 %
+     - 1.13 / 1.01 %
+   * - Cells
+     - 69,525
+     - 68,420
+   * - Routing and DRC
+     - 0 violations, LVS clean
+     - 0 violations, LVS clean
+
+The fanout limit closed both of record 16's misses: the worst setup path
+now runs from ``g_engine[2].u_siphash.done`` to ``resolved_data[70]`` with
++12.8 ps, and no pin is over the slew limit.
+
+``make own-checks`` on the same database: scan shift, four-state, cells and
+IR passed (IR at 1.25 times the workload: 1.34 % VDD and 1.16 % VSS at
+60.28 mW, 27.50 mW of it the SRAM estimate). The clock-tree check failed on
+the same pin and figure as sign-off (61.6 ps at TT), so the two agree to the
+0.1 ps that they print.
+
+The clock gates' size rule
+--------------------------
+
+The 11 pins over the bar are the 11 registers of one clock gate clone,
+``clock_gate_clone_427``, an ICGx2 at (175.9, 83.4) um whose registers span
+33.2 um (half perimeter). A pass of OpenSTA over sign-off's TT extraction of
+the trial's final database (``scripts/clock_leaf_slew.tcl``, which reads
+the libraries, database and SPEF that sign-off's TT timing script names)
+read the worst clock-pin slew on the net of every clock gate and leaf buffer
+(830 drivers), grouped here by cell and register count:
+
+.. list-table:: Worst clock-pin slew at TT by leaf driver and register count, fanout trial
+   :header-rows: 1
+
+   * - Driver
+     - Registers
+     - Nets
+     - Worst slew
+   * - ICGx2
+     - 1 to 6
+     - 39
+     - 35.1 ps
+   * - ICGx2
+     - 9
+     - 2
+     - 25.7 ps
+   * - ICGx2
+     - 10
+     - 6
+     - 53.8 ps
+   * - ICGx2
+     - 11
+     - 8
+     - 61.6 ps
+   * - ICGx4
+     - 12 to 24
+     - 478
+     - 51.4 ps
+   * - BUFx2
+     - 1 to 11
+     - 35
+     - 45.8 ps
+   * - BUFx4
+     - 12 to 24
+     - 67
+     - 45.1 ps
+
+The tree stage gave the weaker gate to every cluster under 12 registers, a
+rule set from placement estimates. On routed wires an ICGx2 with 10 or 11
+registers over 30 to 38 um is at the bar: four of the 14 such nets are over
+55 ps. The tree stage now gives an ICGx2 only under 10 registers (1ed7d1b),
+so the 14 nets get an ICGx4, whose worst net in the trial carried 24
+registers at 51.4 ps. The leaf buffers keep their rule, since their worst
+net is 14 ps under the bar. The rule changes the tree, so the release run
+has to build everything from the tree stage on again.
+
+Record of the trial's figures
+-----------------------------
+
+``runs/signoff.csv`` was recorded from the trial: ``signoff run
+signoff/trento_cse.toml --record`` on its final database, with the slack and
+electrical rows removed from ``signoff/pending``, in its own output folder
+(21:01 to 21:17 UTC)::
+
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL trento_cse (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release run below is judged against that record: its main figures must
+lie within 2 % of the trial's (a slack within 18.2 ps), which the gate
+size rule should leave them, since it changes 14 of 533 clock gates.
+
+Release run of 0beff0b, stopped
+-------------------------------
+
+A release run of 0beff0b started at 19:55:04 UTC in a clean clone, before
+the trial's sign-off had found the slew miss. Its stamps through the scan
+stitch equal the trial's, so its stages computed the same databases, and
+its global route took 2,641 s. It was stopped at 21:00 in detailed route,
+since it could only repeat the trial and its miss.
