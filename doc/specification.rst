@@ -758,8 +758,10 @@ tree builder:
        as its registers need, all on the gate's own enable and test enable.
        Registers that are not gated get a BUFx4 leaf buffer. An ICGx2
        serves under 10 registers and a BUFx2 under 12, so that small
-       clusters are not clocked well ahead of full ones; an ICGx2 with 10
-       or 11 registers put up to 61.6 ps of slew on its clock pins at TT.
+       clusters are not clocked well ahead of full ones. An ICGx2 with 10
+       or 11 registers put up to 61.6 ps of slew on its clock pins at TT
+       (run record *Sign-off of the fanout trial, and the clock gates' size
+       rule*).
 
 A level gets repeaters when its farthest load lies more than 80 um from
 its driver, and then every net of the level gets them, so the cell count

@@ -236,11 +236,29 @@ are estimates.
      -
      - 0
      - 9,817 cells
+   * - `Sign-off of the fanout trial, and the clock gates' size rule <17_release_run.rst>`_, ECO round of the trial
+     - 3 hold buffers, ECO route clean, 1,790 s
+     - +12.8 (flow's estimates)
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 0
+     - 9,914.4 cells
+   * - `Sign-off of the fanout trial, and the clock gates' size rule <17_release_run.rst>`_, sign-off of the trial
+     - SIGNOFF FAIL, 25 passed: clocks (61.6 ps at TT), record, two empty pending rows
+     - +12.8 (func, SS)
+     - 0
+     - +3.7 (FF), +9.5 (SS)
+     -
+     - 0
+     - 9,914 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
 1.7 GB (global placement 357 s, the power grid 68 s).
 
-``signoff.csv`` holds the main figures of the last full sign-off run, as
+``signoff.csv`` holds the main figures of a full sign-off run, as
 ``signoff run signoff/trento_cse.toml --record`` wrote them, and the sign-off
-check ``record`` holds later runs to them.
+check ``record`` holds later runs to them. It was last recorded from the
+sign-off of the fanout trial (run record *Sign-off of the fanout trial, and
+the clock gates' size rule*).
