@@ -279,15 +279,6 @@ its sha256, its size and the verdict of its read-back. ``make
 handoff-faults`` runs each read-back once on a planted bad input (see
 "Planted faults" below).
 
-The figures in this section come from the hand-off of the release build's
-ECO database, the one signed off in the run record *Detailed route, finish
-and sign-off of the cloned tree*. On it all 17 read-backs pass, and ``make
-handoff`` took 582 s with two sessions at a time, from an empty work folder. The release run of
-the run record *Repeaters on the clock trunk, and the ECO round's global
-route* built the views again from its final database, and all 17
-read-backs passed there too. The netlist read-back did not then see the 30
-repeater instances named like wires, which it now fails on.
-
 .. list-table::
    :header-rows: 1
    :widths: 16 30 54
@@ -299,8 +290,8 @@ repeater instances named like wires, which it now fails on.
      - ``trento_cse.gds``
      - The routed layout, streamed from the database as the flow streams
        it. KLayout reads it back and finds the one top cell
-       ``trento_cse``, a bounding box equal to the die (245.106 x
-       188.730 um) and the referenced cells listed below.
+       ``trento_cse``, a bounding box equal to the die and the referenced
+       cells listed below.
    * - LEF abstract
      - ``trento_cse.lef``
      - Outline, every signal pin with its layer and shape, an obstruction
@@ -332,26 +323,32 @@ which the clock gates' enabled arc has no condition (see "Constraints"). A
 top that reads the netlist and the SDC of scan shift must read such copies
 too.
 
+The figures in this section, except those of the planted faults, are
+written by ``make integration-figures`` from the build's ``handoff`` and
+``handoff_work`` folders, with the other generated tables of these notes,
+so each names the run that made it. The generator holds the manifest to the
+files it lists and to each read-back's own verdict, and the clock means of
+the hand-off SDCs to sign-off's report, which names the database.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-handoff-views
+   :end-before: .. end-handoff-views
+
+In the release run of the run record *Repeaters on the clock trunk, and the
+ECO round's global route* the netlist read-back did not see the 30 repeater
+instances named like wires. It now fails on them.
+
 GDS
 ~~~
 
 The kit has LEF abstracts of its fakeram macros but no layout for them. The
 GDS therefore references the three SRAM cells by name and does not contain
-them, so that the SRAM layouts can be merged in at the top.
+them, so that the SRAM layouts can be merged in at the top. Every other
+cell (standard cells and vias) is contained.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Cell referenced, not contained
-     - Instances
-   * - ``fakeram_256x128``
-     - 4
-   * - ``fakeram7_2048x39``
-     - 2
-   * - ``fakeram7_64x256``
-     - 2
-
-Every other cell (standard cells and vias) is contained.
+.. include:: integration_figures.inc
+   :start-after: .. begin-handoff-gds
+   :end-before: .. end-handoff-gds
 
 LEF abstract
 ~~~~~~~~~~~~
@@ -359,9 +356,13 @@ LEF abstract
 OpenROAD's ``write_abstract_lef`` gives the supply pins as the whole M8 and
 M9 straps of the grid. We replace them by one port for each bump, made of
 the M9 straps of its rail under the bump's 16 um pad, clipped to the
-outline, so the abstract carries the bump map. There are 20 such ports (10
-VDD, 10 VSS). The read-back compares 2,674 signal pins with the database
-shape by shape, and the supply ports with the bump map and the M9 straps.
+outline, so the abstract carries the bump map. The read-back compares every
+signal pin with the database shape by shape, and the supply ports with the
+bump map and the M9 straps.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-handoff-lef
+   :end-before: .. end-handoff-lef
 
 Timing models
 ~~~~~~~~~~~~~
@@ -390,18 +391,18 @@ SRAM views, so their SRAM timing is an estimate at every corner.
        with the late delays and one with the early ones, rise and fall
        apart. A timer takes the later for setup and the earlier for hold.
    * - ``core_rst_n``, ``fab_rst_n``
-     - A setup check to ``fab_clk`` only (see below).
+     - A setup check to the clock of the worst path (see below).
    * - ``core_clk``, ``fab_clk``
      - The clock pin and its capacitance.
    * - ``scan_en`` and the constant ports
      - None, since no path through them is timed.
 
 Each input and clock pin has the capacitance of its net in the flat block,
-pins and wires (``core_clk`` 22.7 fF). OpenSTA keeps only the first of two
-arcs of the same kind between the same pins, and it does not read the
-``min_delay_flag`` attribute that marks an early arc elsewhere, so the two
-output arcs are told apart by ``mode(delay, ...)``, late and early, which
-the cell declares in its ``mode_definition``.
+pins and wires. OpenSTA keeps only the first of two arcs of the same kind
+between the same pins, and it does not read the ``min_delay_flag``
+attribute that marks an early arc elsewhere, so the two output arcs are
+told apart by ``mode(delay, ...)``, late and early, which the cell declares
+in its ``mode_definition``.
 
 Because the arcs already carry the derates, a top must set the cell delay
 derates of the model's instance to 1.0, as the read-back does::
@@ -417,71 +418,48 @@ arrival at the port, a hold check of the arrival less the uncertainty and
 the slack, and the flat arrival as the output delay. A top level then reads
 the trial model, and each arc is moved by the difference between its pin's
 slack there and in the flat block, one picosecond for one, since a check
-value or a delay enters the slack linearly. The trial misses by up to
-62 ps at SS (41 at TT, 30 at FF), mostly because the top drives the
-model's clock pin through the SDC's BUFx2, whose delay the flat block
-already counts in its clock latency, and by about 1,067 ps at the reset
-ports. After the move the arcs count from the clock's arrival at the
-model's pin, so a top that drives the pins with other cells adds its own
-delays into the stated capacitances once.
+value or a delay enters the slack linearly. On the ECO database of the run
+record *Detailed route, finish and sign-off of the cloned tree* the trial
+missed mostly because the top drives the model's clock pin through the
+SDC's BUFx2, whose delay the flat block already counts in its clock
+latency. It misses most at the reset ports. After the move the arcs count
+from the clock's arrival at the model's pin, so a top that drives the pins
+with other cells adds its own delays into the stated capacitances once.
 
 The reset ports are bounded by ``set_max_delay 1359 -ignore_clock_latency``
 with hold cut, both in the block's SDC and in the hand-off SDC. Their arc is
 a setup check equal to the delay inside the block from the pin to its
-synchronizer plus the synchronizer's setup time, without clock latency
-(59.8 ps for ``core_rst_n`` at SS). With the same exception on the top it gives the flat
-slack exactly. A top that times a reset as a plain synchronous input would
-instead be pessimistic by the clock latency. ``core_rst_n`` reaches a
-synchronizer in each domain, and its arc goes to ``fab_clk``, the clock of
-its worst path, which under the one bound also covers the core side. No
-port is left out of the models.
+synchronizer plus the synchronizer's setup time, without clock latency.
+With the same exception on the top it gives the flat slack exactly. A top
+that times a reset as a plain synchronous input would instead be
+pessimistic by the clock latency. ``core_rst_n`` reaches a synchronizer in
+each domain, and its arc goes to the clock of its worst path, which under
+the one bound also covers the other side. That clock can differ between
+corners. No port is left out of the models.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-handoff-model-pins
+   :end-before: .. end-handoff-model-pins
 
 The read-back builds a top level with one instance of the model and every
 port wired out, reads it in OpenSTA with the hand-off SDC of the corner and
 the derates of 1.0 on the model, and compares the setup and hold slack of
 every port with the flat block (the routed netlist, sign-off's SPEF and the
-block's own SDC, derates included). The bound is 1.0 ps a slack. The
-clock ports are left out of the comparison. The 86 constant outputs
-(``ctx_data[511:464]``, ``synack_tdata[7:2]`` and ``synack_tkeep``),
-``ahb_htrans[0]``, which no register uses, and the reset ports' hold are
-untimed on both sides (176 checks). The other 5,168 checks are compared,
-``scan_en``'s among them, which both sides read as 0.0 ps because the
-case analysis holds it.
+block's own SDC, derates included). The bound is 1.0 ps a slack. The clock
+ports are left out of the comparison. A check that is untimed on both
+sides, such as those of the constant outputs and the reset ports' hold, is
+counted and not compared. The checks of ``scan_en`` are compared, and both
+sides read them as 0.0 ps because the case analysis holds it.
 
-.. list-table:: Worst differences, model less flat (ps), bound 1.0 ps
-   :header-rows: 1
+.. include:: integration_figures.inc
+   :start-after: .. begin-handoff-model-check
+   :end-before: .. end-handoff-model-check
 
-   * - Corner
-     - Inputs, setup
-     - Inputs, hold
-     - Outputs, setup
-     - Outputs, hold
-     - Trial arcs, worst
-   * - SS
-     - +0.001
-     - +0.001
-     - -0.001
-     - +0.001
-     - -62.4 (``pt_out_data[235]``)
-   * - TT
-     - +0.001
-     - +0.001
-     - +0.001
-     - -0.001
-     - -41.6 (``ctx_data[20]``)
-   * - FF
-     - +0.001
-     - +0.001
-     - -0.001
-     - +0.001
-     - -29.9 (``ctx_data[0]``)
-
-The trial column leaves out the reset ports. These figures show that the
-file reads back as written and gives sign-off's port slacks at the stated
-drive and load. They do not show how the model holds at another drive or
-load, which its scalars do not follow, nor the effect of the clock pin's
-slew, which they ignore. The models hold no paths inside the block, and
-there is no model of scan shift.
+These figures show that the file reads back as written and gives
+sign-off's port slacks at the stated drive and load. They do not show how
+the model holds at another drive or load, which its scalars do not follow,
+nor the effect of the clock pin's slew, which they ignore. The models hold
+no paths inside the block, and there is no model of scan shift.
 
 Constraints
 ~~~~~~~~~~~
@@ -499,57 +477,40 @@ less it. Each file states the figures in its header.
 In OpenSTA a clock gate of the kit whose test enable is held at 1 passes no
 rising edge from CLK to GCLK, because of the ``when`` condition on that
 arc. In scan shift ``scan_en`` holds every test enable at 1, so with the
-kit's views the timer leaves every gated register unclocked. Only 1,642 of
-the 12,394 ``core_clk`` registers then keep a clock, their mean at SS is
-462.12 ps, and a shift SDC built that way counts its budgets from
-``pt_out_data[367]``. Sign-off times shift with copies of the sequential
-views in which the enabled arc from CLK to GCLK has no condition. Its shift
-mean is the one over all 12,394 registers, equal to the functional mean,
-and it counts the shift budgets from the functional reference register.
-The hand-off writes the same copies (``scripts/handoff_views.py``, into the
-work folder) and reads them in every session, so the shift files state and
-use the reference that was signed off.
+kit's views the timer leaves every gated register unclocked. A shift SDC
+built that way takes its mean over the ungated registers alone and counts
+its budgets from another register ("Planted faults" gives one such file).
+Sign-off times shift with copies of the sequential views in which the
+enabled arc from CLK to GCLK has no condition. Its shift mean is then the
+one over every register, equal to the functional mean, and it counts the
+shift budgets from the functional reference register. The hand-off writes
+the same copies (``scripts/handoff_views.py``, into the work folder) and
+reads them in every session, so the shift files state and use the
+reference that was signed off.
 
-.. list-table:: Mean clock arrival at the registers (ps), sign-off's parasitics, both modes
-   :header-rows: 1
-
-   * - Corner
-     - core_clk mean
-     - core_clk reference register, early and late
-     - fab_clk mean
-     - fab_clk reference register, early and late
-   * - SS
-     - 481.95
-     - ``u_parser.g_stage[0].held[621]``, 448.18 and 515.72
-     - 74.94
-     - ``reg_addr[2]``, 67.77 and 82.12
-   * - TT
-     - 361.04
-     - ``engine_message[725]``, 335.96 and 386.13
-     - 55.47
-     - ``reg_wdata[12]``, 50.40 and 60.54
-   * - FF
-     - 294.02
-     - ``g_engine[0].u_siphash.v3[54]``, 274.37 and 313.66
-     - 44.64
-     - ``reg_wdata[12]``, 40.64 and 48.72
+.. include:: integration_figures.inc
+   :start-after: .. begin-handoff-arrivals
+   :end-before: .. end-handoff-arrivals
 
 OpenSTA reads each file without a warning and finds the same number of
 clocks, exceptions and port delays as in the block's own SDC. On the flat
 block every port's setup and hold slack is then the one that the block's
 own SDC gives, to 0.01 ps, and the header's mean is held to sign-off's
-report to 0.05 ps. On the release database every mean equals sign-off's
-report in both modes, and every port's slack equals the block's own SDC to
-0.002 ps. In shift the worst slacks are then sign-off's own, 331.65 ps for
-setup and 12.01 ps for hold at SS, where the kit's views had given 353.78
-and 7.99 ps.
+report to 0.05 ps.
+
+.. include:: integration_figures.inc
+   :start-after: .. begin-handoff-sdc
+   :end-before: .. end-handoff-sdc
 
 Planted faults
 ~~~~~~~~~~~~~~
 
 ``make handoff-faults`` plants one fault in a copy of each view, runs the
 view's own read-back on it, and fails unless every read-back fails with the
-expected message. On the release database all eight were caught in 98 s.
+expected message. ``make signoff`` does not run it, so its figures are not
+generated. They come from the hand-off of the ECO database of the run
+record *Detailed route, finish and sign-off of the cloned tree*, where all
+eight were caught in 98 s.
 
 .. list-table::
    :header-rows: 1
@@ -573,6 +534,11 @@ expected message. On the release database all eight were caught in 98 s.
      - core_clk mean 462.12 ps against sign-off's 481.95 ps
    * - SS model with one setup check 2 ps larger (``ahb_hready``)
      - 1 of 5,168 slacks beyond 1.0 ps, worst -2.000 ps
+
+On that database the shift SDC built with the kit's views kept a clock at
+only 1,642 of the 12,394 ``core_clk`` registers, counted its budgets from
+``pt_out_data[367]`` and gave worst slacks of 353.78 ps for setup and
+7.99 ps for hold at SS. Sign-off's own were 331.65 and 12.01 ps.
 
 Bump map
 ~~~~~~~~
