@@ -135,8 +135,16 @@ if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && !$electrical && ![ll
 # 733 buffers into 247 nets, threaded them between the repeaters that the
 # placement had put on long nets, and left setup at -45.8 ps at SS after
 # routing. The stages before routing hold the limit.
+#
+# The repair runs only when the extraction shows a slew or capacitance
+# miss. In the release run of record 17 it found none, buffered a 43-load
+# net within its margin, and the 89 nets then routed again stalled at 259
+# violations, while sign-off passed every electrical item on the database
+# without the buffer.
 set_max_fanout 100000 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+if {$electrical} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 
 # Setup repair in two passes that change few wires. Threshold swaps first:
 # the LVT and SLVT views share a footprint and pins, so a swapped cell keeps
