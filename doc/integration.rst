@@ -643,10 +643,9 @@ notes, and every item that did not pass, are listed below in sign-off's own
 words, together with the slew bar of the project's clock-tree check. Items of
 the check ``record``, and a pending row under which nothing fails any more,
 concern the project's run table and its list of open misses, not the block.
-The release run behind these tables ran whole, ECO round included, but its
-tree stage had named 30 clock repeater nets like their buffers, which
-sign-off's Verilog readers refuse. The figures come from sign-off of its
-final database with those 30 buffers renamed and nothing else changed.
+The release run behind these tables ran whole, but its ECO round's route
+did not converge, so sign-off judged the finish stage's database, which has
+no ECO changes. Its one miss is a hold endpoint at a pass-through input.
 
 .. include:: integration_figures.inc
    :start-after: .. begin-limits
@@ -663,8 +662,9 @@ Beyond those, the release has these limits.
 - The hand-off timing models are exact only at the SDC's driving cell and
   load, hold no paths inside the block, and do not follow the clock pin's
   slew. There is no model of scan shift.
-- The figures in "Hand-off views" come from an earlier database than the
-  tables in these notes.
+- The planted-fault figures in "Hand-off views" come from an earlier
+  database than the other tables in these notes, since ``make signoff``
+  does not run ``make handoff-faults``.
 - ``scan_out`` carries each chain's last flop, which no reset clears, so it is
   unknown after reset until the chain is shifted.
 - Sign-off's equivalence check compares the netlists with ``scan_en`` at 0

@@ -31,7 +31,7 @@ violations, and took 1,790 s and 32.9 GB for those 10 nets, since it runs
 its passes over the whole block.
 
 ``make signoff-command`` then judged the trial's final database (20:29 to
-20:46 UTC):
+20:46 UTC)::
 
     SIGNOFF FAIL trento_cse (not signed off): 25 passed; failed: slack, clocks, electrical, record
 
@@ -175,3 +175,150 @@ the trial's sign-off had found the slew miss. Its stamps through the scan
 stitch equal the trial's, so its stages computed the same databases, and
 its global route took 2,641 s. It was stopped at 21:00 in detailed route,
 since it could only repeat the trial and its miss.
+
+Release run of 1ed7d1b
+----------------------
+
+``make signoff`` from a clean clone of 1ed7d1b, with an empty build folder,
+from 21:20:48 UTC, on 8 threads. Beside it ran CI in a clean clone (21:20
+to 21:32) and, from 00:18, the ECO round below.
+
+.. list-table:: Stage times and peak memory
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Peak memory
+     - Record 16
+   * - Synthesis, with the SRAM views
+     - 63 s
+     - 0.4 GB
+     - 63 s
+   * - Floorplan, grid
+     - 12 s, 64 s
+     - 0.5 GB, 1.5 GB
+     - 13 s, 80 s
+   * - Global placement
+     - 336 s
+     - 1.7 GB
+     - 418 s
+   * - Placement, scan stitch
+     - 66 s, 6 s
+     - 1.3 GB, 0.3 GB
+     - 72 s, 6 s
+   * - Clock tree
+     - 474 s
+     - 1.7 GB
+     - 206 s
+   * - Global route with repairs
+     - 2,764 s
+     - 2.9 GB
+     - 3,629 s
+   * - Recover
+     - 96 s
+     - 2.1 GB
+     - 83 s
+   * - Detailed route
+     - 2,908 s
+     - 32.7 GB
+     - 2,741 s
+   * - Finish
+     - 201 s
+     - 3.2 GB
+     - 179 s
+   * - ECO round, repair and route
+     - 113 s, 2,616 s (failed)
+     - 2.7 GB, 33.3 GB
+     - 103 s, 1,796 s
+   * - Sign-off of the finish stage's database
+     - 1,322 s
+     -
+     -
+
+The tree stage gave the 14 clusters of 10 or 11 gated registers an ICGx4
+(``ICGx4`` 492, ``ICGx2`` 41, against 478 and 55 in the trial). Global
+route read -24.0 ps of setup before repair and inserted 654 hold buffers,
+and the recover stage ended at +20.2 ps of setup and +15.0 ps of hold at
+FF, the trial's figures within 0.2 ps. The detailed route ended clean by
+itself in eight passes::
+
+    26228  5107  4015  346  27  3  3  0
+
+On the flow's extraction of the routed database setup read +8.3 ps at SS
+and hold -8.1 ps at FF. The ECO round found no slew or capacitance miss,
+yet its electrical repair, which works to a 10 % margin, found 4 nets
+within it and buffered one net of 43 loads::
+
+    eco: 0 slew and capacitance violations
+    [INFO RSZ-0034] Found 4 slew violations.
+    [INFO RSZ-0038] Inserted 1 buffers in 4 nets.
+    cells added   6 (1 at hold endpoints left by the repair, 0 at ports), resized 0, removed 0
+    cells swapped 0 in threshold, moved 0, reconnected 43
+    nets routed   89
+
+With the hold buffers that made 89 nets to route again among the kept
+wires, most of them in the dense region of engine 0's message registers
+around (127 to 140, 38 to 58) um. The round's detailed route first stopped
+on a pin without access point, then ran again and stalled::
+
+    [ERROR DRT-1231] Pin u_parser.g_stage\[2\].held\[724\]$_DFF_P_/SE does not have access point
+    eco: wires of net7687 removed after DRT-1231 on u_parser.g_stage\[2\].held\[724\]$_DFF_P_/SE
+    Number of violations: 623 274 261 259 259 ... 259 (64 passes)
+    Error: eco_route.tcl, 59 259 routing violations remain, see build/flow/reports/eco_drc.rpt
+
+The most frequent nets in the 259 violations are ``net6013``, the 43-load
+net (25), one the round created (18) and ten of
+``g_engine[0].u_siphash.load_message``. The ECO stage failed, and sign-off
+judged the finish stage's database, as the target is written to do::
+
+    PASS  electrical   13 of 13 items passed, 156 s
+    FAIL  slack        30 of 36 items passed, 164 s
+            fail hold/func/SS: -0.005376 ns (at least 0), pt_in_side[53] to u_passthru.stage1_side[53]$_DFF_P_/D; 1 of 26818 endpoints miss, by 0.005376 ns in all
+    PASS  clocks       16 of 16 items passed, 1319 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF FAIL trento_cse (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the finish database misses on one hold endpoint alone, an input port of
+the pass-through by 5.4 ps at SS, 3.2 ps at TT and 4.4 ps at FF, in both
+modes, and passes every electrical item without the buffer that broke the
+round. Its figures lie within 2 % of the trial's record, and the clock-pin
+slew is down to 51.0 ps at TT.
+
+.. list-table:: Sign-off of the finish database, release run of 1ed7d1b, against the trial
+   :header-rows: 1
+
+   * - Figure
+     - Release run, finish database
+     - Trial, ECO database
+   * - Setup, func, SS / TT / FF
+     - +8.3 / +138.5 / +190.5 ps
+     - +12.8 / +127.6 / +178.8 ps
+   * - Setup, shift, SS
+     - +532.8 ps
+     - +532.8 ps
+   * - Hold, both modes, SS / TT / FF
+     - -5.4 / -3.2 / -4.4 ps (one endpoint)
+     - +9.5 / +8.2 / +3.7 ps
+   * - core_clk mean arrival, SS / TT / FF
+     - 295.3 / 222.8 / 182.1 ps
+     - 296.3 / 223.5 / 182.7 ps
+   * - Port-register spread, SS / TT / FF (bar 45.45 ps)
+     - 38.2 / 31.2 / 27.2 ps
+     - 39.0 / 31.8 / 27.7 ps
+   * - Worst clock-pin slew at TT (bar 60 ps)
+     - 51.0 ps
+     - 61.6 ps
+   * - Power at the workload
+     - 48.21 mW
+     - 48.23 mW
+   * - IR drop, VDD / VSS
+     - 1.03 / 0.92 %
+     - 1.05 / 0.92 %
+   * - Cells
+     - 69,536
+     - 69,525
+
+The ECO round now runs its electrical repair only when the extraction
+shows a miss (ad0501a), since on a routed block a repair within the margin
+rebuilds whole nets, and on this database sign-off found no electrical miss
+without it.

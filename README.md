@@ -11,66 +11,60 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of the release run, cells in grey and the eight SRAMs named](runs/16_final.png)
+![Routed trento_cse of the release run, cells in grey and the eight SRAMs named](runs/17_final.png)
 
-The block is **not signed off**. The last release run, `make signoff` from
-a clean clone of cab9f98, ran whole in 3 h 13 min: synthesis, the clock
-tree, global and detailed routing (clean by itself in seven passes), the
-ECO round (829 nets routed again, clean in five passes), sign-off, the own
-checks and the hand-off (`runs/16_release_run.rst`). Its verdict was
-SIGNOFF FAIL with 18 checks passed, because the tree stage had named 30
-clock repeater nets like their buffers, which every Verilog reader of
-sign-off refused. The names are mended in the flow since (274bca9).
+The block is **not signed off**, and release 1.0 is not declared: it waits
+for a `make signoff` from a clean checkout that gives SIGNOFF PASS. The last
+release run, `make signoff` from a clean clone of 1ed7d1b, ran whole in
+3 h 36 min (`runs/17_release_run.rst`). Its detailed route ended clean by
+itself in eight passes, but the ECO round's route stalled at 259
+violations, so sign-off judged the finish stage's database, as the target
+is written to do. The verdict was SIGNOFF FAIL with 28 checks passed and
+one failed:
 
-Sign-off of that run's final database with the 30 buffers renamed in a
-scratch copy, and nothing else changed, gives SIGNOFF FAIL with 26 checks
-passed: `record` fails because the figures moved from record 11's, and two
-items stay open in `signoff/pending`:
+- slack: hold misses on one endpoint, the pass-through input
+  `pt_in_side[53]` into `u_passthru.stage1_side[53]`, by 5.4 ps at SS,
+  3.2 ps at TT and 4.4 ps at FF, in both modes. Setup is met at every
+  corner (+8.3 ps at SS).
 
-- slack: setup misses by 9.2 ps at SS on 14 of 26,886 endpoints; hold is
-  met at every corner in both modes;
-- electrical: 39 pins at FF and 4 at TT are up to 23 ps over Liberty's slew
-  limit.
-
-Both come from one net of 115 loads over the parser, driven by a single
-buffer. The flow now keeps every net to 48 loads in its electrical repairs,
-and the ECO round now runs on slew misses alone (39fb161); neither change
-has been through a release run. Every own check passes on that database,
-the clock-tree check among them (slew 57.5 ps at TT, insertion 308.7 ps at
-SS), and the run's hand-off read back 17 of 17.
+Clocks, electrical and `record` passed, with the record taken from the
+sign-off of the fanout trial of the same record. Every own check passed on
+that database, and the run's hand-off read back 17 of 17. The ECO round had
+buffered a 43-load net within its slew margin although the extraction
+showed no miss, and the 89 nets that it then routed again did not
+converge. It now repairs slew and capacitance only on a miss (ad0501a).
 
 ## Targets and results
 
-Unless named otherwise, figures come from the full `signoff run` of the
-final database and GDS of the release run of cab9f98, with the 30 repeater
-buffers renamed (`runs/16_release_run.rst`), judged on that checkout. Later
-commits change the flow in the ways above and the documents. Timing is on
-sign-off's extraction with the SDC's 5% OCV derates and uncertainty, and
-rests on the typical-only fakeram views derated by 10%. SRAM power is the
-specification's estimate, so power and IR drop are estimates too. The own
-checks are the current checkout's, run on the same database.
+Figures come from the full `signoff run` of the finish stage's database and
+GDS in the release run of 1ed7d1b (`runs/17_release_run.rst`), and the own
+checks from the same run. Later commits change the ECO round and the
+documents. Timing is on sign-off's extraction with the SDC's 5% OCV derates
+and uncertainty, and rests on the typical-only fakeram views derated by
+10%. SRAM power is the specification's estimate, so power and IR drop are
+estimates too.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup, func | 0 ps | -9.2 ps at SS (14 endpoints), +119.7 at TT, +167.6 at FF | sign-off run |
-| Hold, func and shift | 0 ps | +8.9 ps at SS, +6.0 at TT, +2.1 at FF | sign-off run |
-| Setup, shift | 0 ps | +520.1 ps at SS | sign-off run |
-| Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 308.7 ps (235.0 at TT, 193.1 at FF) | sign-off run |
-| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 31.2 ps at SS, 23.7 at TT, 19.3 at FF | sign-off run, `make check-clock-tree` |
-| Clock-pin slew at TT | 60 ps at every pin of the tree | 57.5 ps | sign-off run, `make check-clock-tree` |
-| Slew and capacitance | Liberty's | 39 pins over the slew limit at FF and 4 at TT (342.9 ps against 320 ps), none at SS; capacitance met | sign-off run |
+| Setup, func | 0 ps | +8.3 ps at SS, +138.5 at TT, +190.5 at FF | sign-off run |
+| Hold, func and shift | 0 ps | -5.4 ps at SS, -3.2 at TT, -4.4 at FF, one endpoint (`pt_in_side[53]`) | sign-off run |
+| Setup, shift | 0 ps | +532.8 ps at SS | sign-off run |
+| Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 295.3 ps (222.8 at TT, 182.1 at FF) | sign-off run, `make check-clock-tree` |
+| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 38.2 ps at SS, 31.2 at TT, 27.2 at FF | sign-off run, `make check-clock-tree` |
+| Clock-pin slew at TT | 60 ps at every pin of the tree | 51.0 ps | sign-off run, `make check-clock-tree` |
+| Slew and capacitance | Liberty's | met at every corner in both modes | sign-off run |
 | Buffer at each port that switches | every port | met | sign-off run |
-| Static IR drop | 2.4% at the workload's power | 1.13% VDD, 1.01% VSS at 48.24 mW | sign-off run |
-| Static IR drop at 1.25 x the workload's power | 3% | 1.44% VDD, 1.28% VSS at 60.30 mW (27.50 mW of it the SRAM estimate) | `make check-ir` |
+| Static IR drop | 2.4% at the workload's power | 1.03% VDD, 0.92% VSS at 48.21 mW | sign-off run |
+| Static IR drop at 1.25 x the workload's power | 3% | 1.32% VDD, 1.16% VSS at 60.27 mW (27.50 mW of it the SRAM estimate) | `make check-ir` |
 | DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the rules that stock blocks break; LVS clean | sign-off run |
-| SLVT share of instances | 25% | 0.94% (640 of 68,420) | sign-off run, `make check-cells` |
+| SLVT share of instances | 25% | 0.94% (656 of 69,536) | `make check-cells` |
 | Scan chains | every chain shifts | 8 of 8 chains shift clean (1,792 or 1,793 flops on core_clk, 100 on fab_clk) | `make scan-shift` |
 | IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
 | IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
 | SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | sign-off run, bench run `latency` |
-| Cells | 100,000 (planned 50,000) | 68,420 placed (56,324 after synthesis) | sign-off run |
-| Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 53.8% at placement, 55.8% routed; 245.1 x 188.7 um (46,259 um2) | sign-off run |
-| Power at the workload | | 48.24 mW at TT, of which 22.1 mW the SRAM estimate | sign-off run |
+| Cells | 100,000 (planned 50,000) | 69,536 placed (56,324 after synthesis) | sign-off run |
+| Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 56.0% routed; 245.1 x 188.7 um (46,259 um2), 1.299 to 1 | sign-off run |
+| Power at the workload | | 48.21 mW at TT, of which 22.1 mW the SRAM estimate | sign-off run |
 | Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off run |
 
@@ -111,10 +105,10 @@ then the team's own checks of what the command does not judge:
 Each of them fails on a missing input or an unparsed line, and each has been
 seen to fail on planted faults (`make own-check-faults`). The target fails
 when the command's verdict is FAIL or any own check fails. The release run
-of record 16 took 3 h 13 min on 8 threads from a clean clone (global route
-with its repairs 60 minutes, detailed route 46 minutes at a peak of
-32.5 GB, the ECO round's route 30 minutes, sign-off with the own checks
-and the hand-off about 29 minutes; `runs/16_release_run.rst`).
+of record 17 took 3 h 36 min on 8 threads from a clean clone (global route
+with its repairs 46 minutes, detailed route 48 minutes at a peak of
+32.7 GB, the ECO round's failed route 44 minutes, sign-off 22 minutes, and
+the own checks and the hand-off about 30 minutes; `runs/17_release_run.rst`).
 
 CI also runs `make formal-counter`, which checks the event counters of
 `cse_regs` in SymbiYosys (see "Open items") and fails when a task fails or
@@ -158,24 +152,23 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- The release run's sign-off. The repeater nets' names broke it, and the
-  figures above come from a renamed copy of its database. The next release
-  run must give them itself, and `runs/signoff.csv` must then be recorded
-  from it, since the `record` check still holds record 11's figures.
-- Setup at SS misses by 9.2 ps on 14 endpoints, all behind
-  `u_parser.holding`, whose buffer drives 115 loads; the same net puts 39
-  pins at FF over Liberty's slew limit. The fanout limit of 48 before
-  routing and the ECO round's new gate (39fb161) target both. In a trial
-  through detailed routing the limit took routed setup on the flow's
-  extraction from -16.0 to +12.8 ps at SS, with one hold miss of 3.8 ps at
-  FF at an input port left for the ECO round; sign-off has not judged it. The
-  ECO round itself lifts the limit, since a fanout repair on routed wires
-  cost 45 ps of setup (record 16).
-- Global route takes an hour, most of it hold repair at a 15 ps margin,
-  which inserts two buffers an iteration (1,635 buffers). The whole run
-  still ends in 3 h 13 min, and the detailed route peaks at 32.5 GB.
+- The release run's ECO round. Its route of 89 nets stalled at 259
+  violations after an electrical repair within the margin had buffered a
+  43-load net, so sign-off judged the finish stage's database, where one
+  hold endpoint misses by up to 5.4 ps. The round now repairs slew and
+  capacitance only on a miss (ad0501a), which no release run has carried
+  yet. The next `make signoff` from a clean checkout must show SIGNOFF PASS
+  before release 1.0.
+- `runs/signoff.csv` was recorded from the sign-off of the fanout trial,
+  not from a release run. The release run's figures lie within 2 % of it.
+- The ECO round's detailed route runs its passes over the whole block, so
+  even 10 nets take 30 minutes and 33 GB.
+- Global route takes 46 minutes, most of it hold repair at a 15 ps margin
+  (654 buffers in the release run).
 - The ECO round's global route charges the kept wires (record 16), but its
   zero overflow says nothing about crowding inside a GCell.
+- The port registers lie up to 38.2 ps from the mean clock arrival at SS,
+  inside the 45.45 ps bar but over the aim of 35 ps.
 - The clock-tree check and the flow read the kit's clock-gate views, whose
   enabled arc carries a condition on the test enable. In shift mode the
   timer then passes no clock through the gates, so the check's shift-mode
