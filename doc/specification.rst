@@ -774,11 +774,11 @@ The nets above the leaves run on M6 and M7, over the SRAMs, which block M1
 to M4 only. The nets that drive registers stay on the signal layers. The
 flow estimates clock wires with M6's resistance and capacitance, and with
 this structure the placement estimate holds on global routes: in the
-release run of *Repeaters on the clock trunk, and the ECO round's global
-route* core_clk reached its registers at 253.1 to 356.7 ps at the tree stage
-and at 255.9 to 361.5 ps on global routes (SS, earliest and latest, with
-the OCV derates), and at a mean of 308.7 ps on sign-off's extraction of the
-routed block, with 57.5 ps of clock-pin slew at TT at worst. Each SRAM's clock pin
+release run of *Sign-off of the fanout trial, and the clock gates' size
+rule* core_clk reached its registers at 235.4 to 355.0 ps at the tree stage
+and at 237.1 to 357.3 ps on global routes (SS, earliest and latest, with
+the OCV derates), and at a mean of 295.3 ps on sign-off's extraction of the
+routed block, with 51.0 ps of clock-pin slew at TT at worst. Each SRAM's clock pin
 gets a BUFx16f beside it, fed from the input net of the nearest leaf
 buffer, so a macro is clocked like the registers around it. The fabric
 clock's hundred registers are left to the tree builder.
