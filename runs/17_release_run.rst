@@ -322,3 +322,51 @@ The ECO round now runs its electrical repair only when the extraction
 shows a miss (ad0501a), since on a routed block a repair within the margin
 rebuilds whole nets, and on this database sign-off found no electrical miss
 without it.
+
+ECO round of ad0501a on the release run's finish database
+---------------------------------------------------------
+
+The round ran again at ad0501a in a scratch clone, on a copy of the release
+run's build folder with sign-off's parasitics of the finish database (00:18
+to 01:02 UTC, 8 threads, beside the release run's own checks and
+hand-off). It read sign-off's extraction this time, found no electrical
+miss, skipped the electrical repair and left 19 nets to route::
+
+    eco: ss parasitics from build/signoff/trento_cse/parasitics/SS.spef
+    eco: 0 slew and capacitance violations
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    cells added   5 (1 at hold endpoints left by the repair, 0 at ports), resized 0, removed 0
+    nets routed   19
+    after repair  hold ff  WNS      2.9 ps  TNS        0.0 ps
+
+Its detailed route stopped on the same pin as the release run's, then ran
+again and stalled at 11 violations (42, then 11 in every later pass), and
+the stage failed after 2,549 s at 33.1 GB::
+
+    [ERROR DRT-1231] Pin u_parser.g_stage\[2\].held\[724\]$_DFF_P_/SE does not have access point
+    Error: eco_route.tcl, 59 11 routing violations remain, see build/flow/reports/eco_drc.rpt
+
+Ten of the 11 are shorts between ``net1123`` and ``net3786`` on M6 at
+y = 149.5 um, one every 4 um from x = 119.7 to 155.6 um, and the last is a
+spacing between VDD and a clock leaf net on M3. The same ten shorts are
+among the release run's 259. ``net1123`` is the net whose wires the round
+removes on purpose, the net of the worst hold endpoint, so that the resizer
+stays on placement estimates; it is a two-pin net of 59 um, routed again
+beside the kept M6 wire of ``net3786``. The trial's round removed the wires
+of another net and routed clean. The pin without access point is on a flop
+that neither round changed, which points at the round's pin access on the
+kept wires rather than at its new cells.
+
+So the change of ad0501a took the round's stalled violations from 259 to
+11, and two causes remain, neither fixed in this round: the net that loses
+its wires before the repair, and the pin access on a routed block. No
+sign-off has judged an ECO database of this release run.
+
+What was not run
+----------------
+
+- No ``make signoff`` of ad0501a or later from a clean checkout.
+- No ``signoff run --release``, since no database signed off.
+- ``make handoff-faults`` on the release run's build; the planted-fault
+  figures in the integration notes stay those of record 11's database.

@@ -252,6 +252,30 @@ are estimates.
      -
      - 0
      - 9,914 cells
+   * - `Sign-off of the fanout trial, and the clock gates' size rule <17_release_run.rst>`_, release run of 1ed7d1b
+     - detailed route clean in eight passes; ECO route stalled at 259 violations
+     - +8.3 (flow's estimates, routed)
+     - 0
+     - -8.1 (FF)
+     - 0
+     - 259 (ECO route)
+     - 9,914.8 cells
+   * - `Sign-off of the fanout trial, and the clock gates' size rule <17_release_run.rst>`_, sign-off of its finish database
+     - SIGNOFF FAIL, 28 passed: slack (one hold endpoint)
+     - +8.3 (func, SS)
+     - 0
+     - -4.4 (FF), -5.4 (SS)
+     -
+     - 0
+     - 9,915 cells
+   * - `Sign-off of the fanout trial, and the clock gates' size rule <17_release_run.rst>`_, ECO round of ad0501a on that database
+     - 5 cells, 19 nets; ECO route stalled at 11 violations
+     - +8.3 (sign-off's extraction)
+     - 0
+     - +2.9 (FF, estimates)
+     - 0
+     - 11 (ECO route)
+     - 9,915 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of

@@ -32,7 +32,9 @@ sign-off of the fanout trial of the same record. Every own check passed on
 that database, and the run's hand-off read back 17 of 17. The ECO round had
 buffered a 43-load net within its slew margin although the extraction
 showed no miss, and the 89 nets that it then routed again did not
-converge. It now repairs slew and capacitance only on a miss (ad0501a).
+converge. It now repairs slew and capacitance only on a miss (ad0501a);
+run again so on the release run's finish database, its route still stalled,
+at 11 violations (see "Open items").
 
 ## Targets and results
 
@@ -156,9 +158,14 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   violations after an electrical repair within the margin had buffered a
   43-load net, so sign-off judged the finish stage's database, where one
   hold endpoint misses by up to 5.4 ps. The round now repairs slew and
-  capacitance only on a miss (ad0501a), which no release run has carried
-  yet. The next `make signoff` from a clean checkout must show SIGNOFF PASS
-  before release 1.0.
+  capacitance only on a miss (ad0501a). Run again on that database it
+  changed 19 nets and stalled at 11 violations: ten shorts on M6 between
+  the net whose wires the round removes before its repair and a kept wire
+  beside it, and one spacing. Both rounds also stopped once on a flop pin
+  without access point (DRT-1231) that neither changed. Those two causes
+  are open, and no ECO database of the release run has been signed off.
+  Release 1.0 waits for a `make signoff` from a clean checkout that gives
+  SIGNOFF PASS.
 - `runs/signoff.csv` was recorded from the sign-off of the fanout trial,
   not from a release run. The release run's figures lie within 2 % of it.
 - The ECO round's detailed route runs its passes over the whole block, so
