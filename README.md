@@ -27,8 +27,9 @@ one failed:
   3.2 ps at TT and 4.4 ps at FF, in both modes. Setup is met at every
   corner (+8.3 ps at SS).
 
-Clocks, electrical and `record` passed, with the record taken from the
-sign-off of the fanout trial of the same record. Every own check passed on
+Clocks, electrical and `record` passed; `runs/signoff.csv` had been
+recorded from the sign-off of the fanout trial in the same run record, and
+the run's main figures lie within 2% of it. Every own check passed on
 that database, and the run's hand-off read back 17 of 17. The ECO round had
 buffered a 43-load net within its slew margin although the extraction
 showed no miss, and the 89 nets that it then routed again did not
