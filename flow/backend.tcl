@@ -220,3 +220,32 @@ proc mend_hold {setup_reserve_ps} {
   }
   return $added
 }
+
+# Signal nets named in a detailed-route violation report; supplies are
+# left out, since their wires are the grid's
+proc route_violation_nets {report} {
+  if {![file exists $report]} {
+    error "no detailed-route report $report"
+  }
+  set block [ord::get_db_block]
+  set names {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source [regexp -all -inline {net:\S+} $sources] {
+      set name [string range $source 4 end]
+      if {[$block findNet $name] eq "NULL"} {
+        set name [string map {\\ {}} $name]
+      }
+      if {[$block findNet $name] eq "NULL"} {
+        error "$report names net $source, which the block does not have"
+      }
+      set net [$block findNet $name]
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        lappend names $name
+      }
+    }
+  }
+  close $channel
+  lsort -unique $names
+}

@@ -94,29 +94,6 @@ puts "eco: $electrical slew and capacitance violations"
 
 # Nets that the detailed route left in violation, which the route stage
 # stops after a fixed count of passes. Their wires go with the changed nets'.
-proc route_violation_nets {report} {
-  if {![file exists $report]} {
-    error "no detailed-route report $report"
-  }
-  set block [ord::get_db_block]
-  set names {}
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string range $source 4 end]
-      if {[$block findNet $name] eq "NULL"} {
-        set name [string map {\\ {}} $name]
-      }
-      if {[$block findNet $name] eq "NULL"} {
-        error "$report names net $source, which the block does not have"
-      }
-      lappend names $name
-    }
-  }
-  close $channel
-  lsort -unique $names
-}
 set violation_nets [route_violation_nets $out/reports/drt_drc.rpt]
 puts "eco: [llength $violation_nets] nets in routing violations: [join $violation_nets { }]"
 

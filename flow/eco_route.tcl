@@ -21,30 +21,61 @@ route_globally
 # Detailed route of the nets without wires. On a routed block it can stop
 # with DRT-1231 (a pin without access point) on a net that the round did not
 # touch. Such nets lose their wires too, and the route runs again.
+#
+# It can also end its passes with violations between a new net and a kept
+# one that its search and repair does not clear. In the round of record 17
+# the re-routed net1123 crossed the kept M6 wire of net3786 at ten points
+# and the count stood at 11 from the second pass to the 64th. Every signal
+# net in a violation then loses its wires, kept or new, and both are routed
+# again on fresh global routes, up to three times.
+proc drop_wires {names why} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of $name removed $why"
+  }
+}
 proc route_changed_nets {} {
   set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
+  set access_retries 0
+  set violation_retries 0
+  while {1} {
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     } message]
     set text [utl::teeStringEnd]
-    if {!$failed} return
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt == 3 || ![llength $pins]} {
-      error "detailed route failed: $message"
-    }
-    foreach {line pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "DRT-1231 names $pin, which is no connected pin of the block"
+    if {$failed} {
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+      if {$access_retries == 2 || ![llength $pins]} {
+        error "detailed route failed: $message"
       }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      incr access_retries
+      set names {}
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "DRT-1231 names $pin, which is no connected pin of the block"
+        }
+        lappend names [[$iterm getNet] getName]
       }
-      puts "eco: wires of [$net getName] removed after DRT-1231 on $pin"
+      drop_wires [lsort -unique $names] "after DRT-1231"
+      route_globally
+      continue
     }
+    set violations [drt::detailed_route_num_drvs]
+    if {!$violations || $violation_retries == 3} return
+    incr violation_retries
+    set names [route_violation_nets $::out/reports/eco_drc.rpt]
+    if {![llength $names]} {
+      error "$violations routing violations name no signal net, see $::out/reports/eco_drc.rpt"
+    }
+    file copy -force $::out/reports/eco_drc.rpt $::out/reports/eco_drc_$violation_retries.rpt
+    puts "eco: $violations routing violations on [llength $names] nets, route again $violation_retries of 3"
+    drop_wires $names "after routing violations"
     route_globally
   }
 }
