@@ -65,8 +65,31 @@ set port_buffers [buffer_bare_ports eco]
 # wires off the net at the worst hold endpoint, which hold repair changes
 # anyway, so that the resizer stays on placement estimates. The second
 # session routes it again with the other changed nets.
-set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
-set unrouted [[sta::sta_to_db_pin [$path_end pin]] getNet]
+#
+# The endpoint is found on the extracted parasitics, read once for this
+# alone. Found before any parasitics were read, it was an endpoint of no
+# consequence: in the release runs of run records 17 and 18 the two-pin
+# net1123 into u_passthru.stage1_data[492], which the repair then left as
+# it was, and whose new route stalled against the kept M6 wire of net3786
+# at the same ten points in every pass and after a second routing of both.
+# Output ports are passed over, since their nets have no flop pin to buffer.
+dict for {corner path} $spefs {
+  read_spef -corner $corner $path
+}
+set worst ""
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1] {
+  if {[[$path_end pin] is_top_level_port]} continue
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {$worst eq "" || $slack < [lindex $worst 1]} {
+    set worst [list [$path_end pin] $slack]
+  }
+}
+if {$worst eq ""} {
+  error "no hold endpoint at a cell pin among the 100 worst of each group"
+}
+lassign $worst pin slack
+set unrouted [[sta::sta_to_db_pin $pin] getNet]
+puts [format "eco: worst hold endpoint %s, %.1f ps" [get_full_name $pin] $slack]
 if {[$unrouted getWire] ne "NULL"} {
   odb::dbWire_destroy [$unrouted getWire]
 }

@@ -22,12 +22,11 @@ route_globally
 # with DRT-1231 (a pin without access point) on a net that the round did not
 # touch. Such nets lose their wires too, and the route runs again.
 #
-# It can also end its passes with violations between a new net and a kept
-# one that its search and repair does not clear. In the round of record 17
-# the re-routed net1123 crossed the kept M6 wire of net3786 at ten points
-# and the count stood at 11 from the second pass to the 64th. Every signal
-# net in a violation then loses its wires, kept or new, and both are routed
-# again on fresh global routes, up to three times.
+# When its passes end with violations, the stage fails and the caller
+# judges the finish stage's database. A second routing of every signal net
+# in the violations, tried in the release run of run record 18, gave the
+# same 11 violations at the same coordinates, since the global router gave
+# the same nets the same guides, so it was taken out again.
 proc drop_wires {names why} {
   set block [ord::get_db_block]
   foreach name $names {
@@ -41,7 +40,6 @@ proc drop_wires {names why} {
 proc route_changed_nets {} {
   set block [ord::get_db_block]
   set access_retries 0
-  set violation_retries 0
   while {1} {
     utl::teeStringBegin
     set failed [catch {
@@ -66,17 +64,7 @@ proc route_changed_nets {} {
       route_globally
       continue
     }
-    set violations [drt::detailed_route_num_drvs]
-    if {!$violations || $violation_retries == 3} return
-    incr violation_retries
-    set names [route_violation_nets $::out/reports/eco_drc.rpt]
-    if {![llength $names]} {
-      error "$violations routing violations name no signal net, see $::out/reports/eco_drc.rpt"
-    }
-    file copy -force $::out/reports/eco_drc.rpt $::out/reports/eco_drc_$violation_retries.rpt
-    puts "eco: $violations routing violations on [llength $names] nets, route again $violation_retries of 3"
-    drop_wires $names "after routing violations"
-    route_globally
+    return
   }
 }
 route_changed_nets
