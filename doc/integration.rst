@@ -508,9 +508,9 @@ Planted faults
 ``make handoff-faults`` plants one fault in a copy of each view, runs the
 view's own read-back on it, and fails unless every read-back fails with the
 expected message. ``make signoff`` does not run it, so its figures are not
-generated. They come from the hand-off of the ECO database of the run
-record *Detailed route, finish and sign-off of the cloned tree*, where all
-eight were caught in 98 s.
+generated. They come from the hand-off of the scratch ECO database that signed
+off in the run record *The ECO route's second routing of stalled nets, and
+the release run of d749442*, where all eight were caught.
 
 .. list-table::
    :header-rows: 1
@@ -531,14 +531,15 @@ eight were caught in 98 s.
    * - Functional SS SDC with one input budget 5 ps late
      - 596 of 5,171 slacks beyond 0.01 ps, worst -5.001 ps
    * - Shift SS SDC built with the kit's sequential views
-     - core_clk mean 462.12 ps against sign-off's 481.95 ps
+     - core_clk mean 302.69 ps against sign-off's 295.32 ps
    * - SS model with one setup check 2 ps larger (``ahb_hready``)
      - 1 of 5,168 slacks beyond 1.0 ps, worst -2.000 ps
 
-On that database the shift SDC built with the kit's views kept a clock at
-only 1,642 of the 12,394 ``core_clk`` registers, counted its budgets from
-``pt_out_data[367]`` and gave worst slacks of 353.78 ps for setup and
-7.99 ps for hold at SS. Sign-off's own were 331.65 and 12.01 ps.
+The shift SDC built with the kit's views misses sign-off's mean because
+the kit's enabled arc of the clock gates carries a condition on the test
+enable, so in shift mode the timer passes no clock through the gates and
+takes the mean over the ungated registers alone (record 11's database gave
+462.12 ps against 481.95 ps the same way).
 
 Bump map
 ~~~~~~~~
@@ -662,9 +663,11 @@ Beyond those, the release has these limits.
 - The hand-off timing models are exact only at the SDC's driving cell and
   load, hold no paths inside the block, and do not follow the clock pin's
   slew. There is no model of scan shift.
-- The planted-fault figures in "Hand-off views" come from an earlier
-  database than the other tables in these notes, since ``make signoff``
-  does not run ``make handoff-faults``.
+- The planted-fault figures in "Hand-off views" come from another
+  database than the other tables in these notes (the scratch ECO database
+  of run record *The ECO route's second routing of stalled nets, and the
+  release run of d749442*), since ``make signoff`` does not run ``make
+  handoff-faults``.
 - ``scan_out`` carries each chain's last flop, which no reset clears, so it is
   unknown after reset until the chain is shifted.
 - Sign-off's equivalence check compares the netlists with ``scan_en`` at 0

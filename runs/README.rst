@@ -276,6 +276,30 @@ are estimates.
      - 0
      - 11 (ECO route)
      - 9,915 cells
+   * - `The ECO route's second routing of stalled nets, and the release run of d749442 <18_release_run.rst>`_, ECO route of d749442 on record 17's ECO repair
+     - ECO route clean in two passes, 1,644 s (7 threads, scratch)
+     - +8.3 (flow's extraction, routed)
+     - 0
+     - -2.8 (FF)
+     - 0
+     - 0
+     - 9,915 cells
+   * - `The ECO route's second routing of stalled nets, and the release run of d749442 <18_release_run.rst>`_, sign-off of that database
+     - SIGNOFF PASS, 29 passed (scratch database, not a release run)
+     - +8.3 (func, SS)
+     - 0
+     - +0.8 (FF), +9.1 (SS)
+     -
+     - 0
+     - 9,915 cells
+   * - `The ECO route's second routing of stalled nets, and the release run of d749442 <18_release_run.rst>`_, release run of d749442
+     - finish equal to record 17's; ECO route stalled at 11 violations, again at 11 after the second routing; stopped
+     - +8.3 (flow's extraction, routed)
+     - 0
+     - -8.1 (FF)
+     - 0
+     - 11 (ECO route)
+     - 9,914.8 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
