@@ -108,6 +108,45 @@ The farthest port register is ``u_passthru.stage1_side[60]`` at every
 corner, and the pass-through side registers also hold the thinnest hold
 slack: their clock comes late against the mean arrival that the port
 budgets are written to, so the input paths into them have the least room.
+A probe on sign-off's SS timing script of that database (OpenSTA's
+``report_checks -format full_clock_expanded`` on the sign-off libraries,
+database and SPEF; not a check) shows where their clock loses time. Both
+registers below hang on leaf buffers with 24 registers, and the paths
+share the root, the trunk and the top buffer (106.1 ps):
+
+.. list-table:: Clock arrival at SS on sign-off's extraction, cumulative, at the output of each level
+   :header-rows: 1
+
+   * - Level
+     - ``stage1_side[60]`` at (195.5, 173.6) um
+     - ``stage1_side[28]`` at (161.7, 163.3) um
+   * - Repeater below the top
+     - 144.5 ps
+     - 139.8 ps
+   * - Level 3 (6 and 4 loads)
+     - 182.6 ps
+     - 167.3 ps
+   * - Repeater below level 3
+     - 223.5 ps
+     - 198.5 ps
+   * - Level 2
+     - 259.2 ps
+     - 228.8 ps
+   * - Level 1 (7 and 4 loads)
+     - 302.6 ps
+     - 264.7 ps
+   * - Leaf buffer (BUFx4, 24 registers)
+     - 356.0 ps
+     - 314.9 ps
+
+The 41 ps between them build up over every level from level 3 down, each
+stage of the first branch 4 to 10 ps slower, from longer wires and
+fuller nets; the leaf buffer adds only 3 ps of it. The tree builds its
+levels by cluster and places no delay to balance branches, so the branch
+to the far corner stays late. This is the cause of the spread over the
+35 ps aim and of the thin hold of the pass-through side inputs; it is not
+changed in this round.
+
 The FF hold slack of +0.8 ps is thin. The round repairs hold to a 2 ps
 margin on placement estimates of the changed nets, and reported +2.9 ps at
 FF after its repair; the routed wires took the worst endpoint to +0.8 ps on
@@ -206,3 +245,52 @@ extracted parasitics, it is ``net6408`` into
 ``u_passthru.stage1_side[53]`` (-12.9 ps on the flow's extraction), the
 endpoint that sign-off found short in record 17. 23d59b5 chooses it so, and
 takes the second routing out again.
+
+ECO round of 23d59b5 on the release run's build
+-----------------------------------------------
+
+With no time left in the session for another release run, ``make
+signoff`` of 23d59b5 ran in a scratch clone on a copy of the release run's
+build folder (06:00 to 06:38 UTC, 8 threads). The stamps, which hash every
+input, matched through the finish stage, so only the ECO round ran. It is
+not a run from a clean checkout. The round chose its net on the extracted
+parasitics as intended::
+
+    eco: worst hold endpoint u_passthru.stage1_side[53]$_DFF_P_/D, -12.9 ps
+    eco: wires of net6408 removed, the resizer estimates from placement
+    cells added   5 (1 at hold endpoints left by the repair, 0 at ports), resized 0, removed 0
+    nets routed   19
+    after repair  hold ff  WNS      2.9 ps  TNS        0.0 ps
+
+Its route stopped on DRT-1231 at the same flop pin, routed again with
+``net7687``, and stalled once more at 11 violations (38, then 11 for 43
+passes; 3,041 s at 33.0 GB)::
+
+    Error: eco_route.tcl, 78 11 routing violations remain, see build/flow/reports/eco_drc.rpt
+
+Ten are again M6 shorts, now between ``net6408`` and the kept ``net3577``
+at y = 172.4 um, at the same ten x positions as before (119.7 to 155.6 um,
+one every 3.9 to 4.0 um), and the eleventh is the same spacing between
+VDD and ``core_clk_root_leaf_44`` on M3. ``net3577`` is
+``addr_in[6]`` of the three half-open ways, as ``net3786`` is their
+``wd_in[63]``, and both have an M6 segment from x = 118.9 to 156.6 um over
+the ways. The rerouted net in each case is a long one that crosses the
+same stretch. So the stall is not a property of one net: a new route
+across the ways shorts against a kept M6 wire of the ways' shared inputs,
+the short is marked at fixed points about 4 um apart along it, and the
+router's passes do not move either wire. The make target then started
+sign-off on the finish stage's database, equal to record 17's, whose
+verdict is known (SIGNOFF FAIL, slack); it was stopped at 06:38 UTC.
+
+What was not run
+----------------
+
+- No ``make signoff`` from a clean checkout passed; the one of d749442 was
+  stopped in its ECO route, and 23d59b5 was run only from the release run's
+  build, through its ECO route.
+- No ``signoff run --release``, since no release run signed off.
+- No fix of the ECO route's stall over the half-open ways. What is known:
+  it comes at the release thread count and not on 7 threads; the marked
+  points are fixed; both the new and the kept net routed again give the
+  same routes.
+- The clock branch to the north-east corner is not balanced.

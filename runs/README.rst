@@ -300,6 +300,14 @@ are estimates.
      - 0
      - 11 (ECO route)
      - 9,914.8 cells
+   * - `The ECO route's second routing of stalled nets, and the release run of d749442 <18_release_run.rst>`_, ECO round of 23d59b5 on the release run's build
+     - net chosen on the extraction; ECO route stalled at 11 violations (net6408 against kept net3577 on M6)
+     - +8.3 (flow's extraction, routed)
+     - 0
+     - +2.9 (FF, estimates)
+     - 0
+     - 11 (ECO route)
+     - 9,915 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of

@@ -14,35 +14,35 @@ engines (`NUM_ENGINES`, set from the first synthesis).
 ![Routed trento_cse of the release run, cells in grey and the eight SRAMs named](runs/17_final.png)
 
 The block is **not signed off**, and release 1.0 is not declared: it waits
-for a `make signoff` from a clean checkout that gives SIGNOFF PASS. The last
-release run, `make signoff` from a clean clone of 1ed7d1b, ran whole in
-3 h 36 min (`runs/17_release_run.rst`). Its detailed route ended clean by
-itself in eight passes, but the ECO round's route stalled at 259
-violations, so sign-off judged the finish stage's database, as the target
-is written to do. The verdict was SIGNOFF FAIL with 28 checks passed and
-one failed:
+for a `make signoff` from a clean checkout that gives SIGNOFF PASS. The
+last release run, `make signoff` from a clean clone of d749442
+(`runs/18_release_run.rst`), matched record 17's run through the finish
+stage, line for line and with a byte-equal DEF. Its ECO round's route
+stalled at 11 violations and was stopped after 3 h 42 min, so no sign-off
+judged it. Sign-off of that finish database, in record 17, gave SIGNOFF
+FAIL with 28 checks passed and one failed:
 
 - slack: hold misses on one endpoint, the pass-through input
   `pt_in_side[53]` into `u_passthru.stage1_side[53]`, by 5.4 ps at SS,
   3.2 ps at TT and 4.4 ps at FF, in both modes. Setup is met at every
   corner (+8.3 ps at SS).
 
-Clocks, electrical and `record` passed; `runs/signoff.csv` had been
-recorded from the sign-off of the fanout trial in the same run record, and
-the run's main figures lie within 2% of it. Every own check passed on
-that database, and the run's hand-off read back 17 of 17. The ECO round had
-buffered a 43-load net within its slew margin although the extraction
-showed no miss, and the 89 nets that it then routed again did not
-converge. It now repairs slew and capacitance only on a miss (ad0501a);
-run again so on the release run's finish database, its route still stalled,
-at 11 violations (see "Open items").
+The ECO round fixes that miss. On a scratch route of the same round (7
+threads, record 18) the routed database gave **SIGNOFF PASS**, 29 checks
+passed, with hold +0.8 ps at FF, and every own check and all 17 hand-off
+read-backs passed on it. That database does not come from a release run,
+so it is not the release. At the release thread count the round's route
+stalls: a net routed again across the half-open ways shorts against a kept
+M6 wire of the ways' shared inputs at ten fixed points, whichever net the
+round reroutes (see "Open items").
 
 ## Targets and results
 
 Figures come from the full `signoff run` of the finish stage's database and
 GDS in the release run of 1ed7d1b (`runs/17_release_run.rst`), and the own
-checks from the same run. Later commits change the ECO round and the
-documents. Timing is on sign-off's extraction with the SDC's 5% OCV derates
+checks from the same run. The release run of d749442 reached the same
+finish database (`runs/18_release_run.rst`). Later commits change the ECO
+round and the documents. Timing is on sign-off's extraction with the SDC's 5% OCV derates
 and uncertainty, and rests on the typical-only fakeram views derated by
 10%. SRAM power is the specification's estimate, so power and IR drop are
 estimates too.
@@ -112,6 +112,8 @@ of record 17 took 3 h 36 min on 8 threads from a clean clone (global route
 with its repairs 46 minutes, detailed route 48 minutes at a peak of
 32.7 GB, the ECO round's failed route 44 minutes, sign-off 22 minutes, and
 the own checks and the hand-off about 30 minutes; `runs/17_release_run.rst`).
+The release run of record 18 reached the ECO round's route after about 2 h 30 min
+with other runs beside it, and was stopped in that route.
 
 CI also runs `make formal-counter`, which checks the event counters of
 `cse_regs` in SymbiYosys (see "Open items") and fails when a task fails or
@@ -155,20 +157,22 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- The release run's ECO round. Its route of 89 nets stalled at 259
-  violations after an electrical repair within the margin had buffered a
-  43-load net, so sign-off judged the finish stage's database, where one
-  hold endpoint misses by up to 5.4 ps. The round now repairs slew and
-  capacitance only on a miss (ad0501a). Run again on that database it
-  changed 19 nets and stalled at 11 violations: ten shorts on M6 between
-  the net whose wires the round removes before its repair and a kept wire
-  beside it, and one spacing. Both rounds also stopped once on a flop pin
-  without access point (DRT-1231) that neither changed. Those two causes
-  are open, and no ECO database of the release run has been signed off.
-  Release 1.0 waits for a `make signoff` from a clean checkout that gives
-  SIGNOFF PASS.
+- The ECO round's route at the release thread count. On the release
+  run's finish database the round changes 19 nets, and its route stalls at
+  11 violations: ten M6 shorts between the one long net that the round
+  reroutes across the half-open ways and a kept M6 wire of the ways'
+  shared inputs (`wd_in[63]` or `addr_in[6]`), at the same ten points
+  about 4 um apart, and one spacing between VDD and a clock leaf net. It
+  did so with `net1123` (records 17 and 18), with both nets routed again
+  (d749442, the same violations at the same coordinates) and with
+  `net6408`, chosen on the extraction (23d59b5). On 7 threads the same
+  round routed clean and signed off. No fix is known; release 1.0 waits
+  for it and for a `make signoff` from a clean checkout that passes.
+- The ECO round's route also stops once on DRT-1231 at a flop pin that it
+  does not change (`u_parser.g_stage[2].held[724]/SE`), and routes again
+  with that pin's net; the retry costs about 14 minutes.
 - `runs/signoff.csv` was recorded from the sign-off of the fanout trial,
-  not from a release run. The release run's figures lie within 2 % of it.
+  not from a release run. The release runs' figures lie within 2 % of it.
 - The ECO round's detailed route runs its passes over the whole block, so
   even 10 nets take 30 minutes and 33 GB.
 - Global route takes 46 minutes, most of it hold repair at a 15 ps margin
@@ -176,7 +180,11 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 - The ECO round's global route charges the kept wires (record 16), but its
   zero overflow says nothing about crowding inside a GCell.
 - The port registers lie up to 38.2 ps from the mean clock arrival at SS,
-  inside the 45.45 ps bar but over the aim of 35 ps.
+  inside the 45.45 ps bar but over the aim of 35 ps. The latest are the
+  pass-through side registers in the north-east, whose branch is slower
+  at every level from level 3 down (41 ps over the branch of
+  `stage1_side[28]`, record 18); the tree places no delay to balance
+  branches. The same registers hold the thinnest hold slack.
 - The clock-tree check and the flow read the kit's clock-gate views, whose
   enabled arc carries a condition on the test enable. In shift mode the
   timer then passes no clock through the gates, so the check's shift-mode
