@@ -282,6 +282,20 @@ router's passes do not move either wire. The make target then started
 sign-off on the finish stage's database, equal to record 17's, whose
 verdict is known (SIGNOFF FAIL, slack); it was stopped at 06:38 UTC.
 
+A probe ran the round's global route once more on a copy of that
+repair's database (8 threads, ``net7687`` without wires as after the
+retry) and wrote its guides (``write_guides``); it was stopped in the
+detailed route. The guide of ``net6408`` is one GCell row on M6, from
+x = 110.6 to 194.9 um at y = 172.14 to 172.71 um, with M1 to M5 only at
+its two pins, while the finish stage's route of the same net ran on M4 at
+y = 178.0 um. Both of its pins lie in that row, as both pins of
+``net1123`` lie in the row of ``net3786``'s M6 segment. So the round's
+global route sends the long net straight along the row that already holds
+a kept M6 wire over the ways, and the detailed router, held to the guide,
+keeps its short there. The marked points, 3.9 to 4.0 um apart, are seven
+GCells (0.57 um) apart, the size of the detailed router's work regions.
+This is read from the guides and the reports; no fix was tried.
+
 What was not run
 ----------------
 
@@ -292,5 +306,6 @@ What was not run
 - No fix of the ECO route's stall over the half-open ways. What is known:
   it comes at the release thread count and not on 7 threads; the marked
   points are fixed; both the new and the kept net routed again give the
-  same routes.
+  same routes; the round's global route gives the new net a one-row M6
+  guide along the kept wire.
 - The clock branch to the north-east corner is not balanced.

@@ -166,8 +166,11 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   did so with `net1123` (records 17 and 18), with both nets routed again
   (d749442, the same violations at the same coordinates) and with
   `net6408`, chosen on the extraction (23d59b5). On 7 threads the same
-  round routed clean and signed off. No fix is known; release 1.0 waits
-  for it and for a `make signoff` from a clean checkout that passes.
+  round routed clean and signed off. The round's global route gives the
+  new net a guide of one GCell row on M6, the row that holds the kept
+  wire, and the detailed router held to it keeps the short (record 18).
+  No fix is tried yet; release 1.0 waits for one and for a `make signoff`
+  from a clean checkout that passes.
 - The ECO round's route also stops once on DRT-1231 at a flop pin that it
   does not change (`u_parser.g_stage[2].held[724]/SE`), and routes again
   with that pin's net; the retry costs about 14 minutes.
