@@ -6,6 +6,18 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
+# Nets whose pins an earlier session of this stage found without access
+# (DRT-1231). The caller runs the stage again, in a new process, as long as a
+# session ends with status 3; each session starts from the round's database
+# and takes these nets' wires off before the global route.
+set dropped_file $out/eco_route_dropped.txt
+set dropped {}
+if {[file exists $dropped_file]} {
+  set channel [open $dropped_file]
+  set dropped [read -nonewline $channel]
+  close $channel
+}
+
 # Guides for the nets without wires. The round's hold cells crowd round
 # their endpoints, and the first full round left 4,945 overflows after ten
 # extra iterations, where a hundred ran for over half an hour without
@@ -16,56 +28,71 @@ proc route_globally {} {
   global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $::out/reports/eco_congestion.rpt
 }
-route_globally
 
 # Detailed route of the nets without wires. On a routed block it can stop
 # with DRT-1231 (a pin without access point) on a net that the round did not
-# touch. Such nets lose their wires too, and the route runs again.
+# touch; in the release runs of run records 17 and 18 it was net7687, at the
+# scan enable pin of u_parser.g_stage[2].held[724]. Such nets lose their
+# wires, and the route runs again, but in a new session from the round's
+# database. Both release runs routed again in the same session, and the
+# second call counted the stopped call's 11 violations from its first tenth
+# of work on (ten M6 shorts along a kept wire of the half-open ways' shared
+# inputs), so the router's own copy of the design had kept the wires that
+# the stopped call laid; they stood through all 64 passes. The scratch route
+# of run record 18, one session from the round's database with net7687's
+# wires taken off first, was clean in two passes.
 #
 # When its passes end with violations, the stage fails and the caller
-# judges the finish stage's database. A second routing of every signal net
-# in the violations, tried in the release run of run record 18, gave the
-# same 11 violations at the same coordinates, since the global router gave
-# the same nets the same guides, so it was taken out again.
+# judges the finish stage's database.
 proc drop_wires {names why} {
   set block [ord::get_db_block]
   foreach name $names {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name in the round's database"
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     puts "eco: wires of $name removed $why"
   }
 }
+drop_wires $dropped "after DRT-1231 in an earlier session"
+route_globally
+
 proc route_changed_nets {} {
   set block [ord::get_db_block]
-  set access_retries 0
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-    } message]
-    set text [utl::teeStringEnd]
-    if {$failed} {
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-      if {$access_retries == 2 || ![llength $pins]} {
-        error "detailed route failed: $message"
-      }
-      incr access_retries
-      set names {}
-      foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          error "DRT-1231 names $pin, which is no connected pin of the block"
-        }
-        lappend names [[$iterm getNet] getName]
-      }
-      drop_wires [lsort -unique $names] "after DRT-1231"
-      route_globally
-      continue
-    }
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  } message]
+  set text [utl::teeStringEnd]
+  if {!$failed} {
     return
   }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {![llength $pins]} {
+    error "detailed route failed: $message"
+  }
+  set names {}
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 names $pin, which is no connected pin of the block"
+    }
+    lappend names [[$iterm getNet] getName]
+  }
+  set names [lsort -unique $names]
+  foreach name $names {
+    if {$name in $::dropped} {
+      error "DRT-1231 on $name again, after its wires were taken off"
+    }
+  }
+  set channel [open $::dropped_file w]
+  puts $channel [concat $::dropped $names]
+  close $channel
+  puts "eco: DRT-1231 on [join $names { }]; the next session takes their wires off"
+  exit 3
 }
 route_changed_nets
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {

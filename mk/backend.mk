@@ -75,10 +75,21 @@ ECO_INPUTS = $(FLOW)/final.odb $(wildcard build/signoff/trento_cse/parasitics/*.
 $(STAMPS)/eco.sha: $(FLOW)/finish.odb FORCE
 	@$(STAMP) $(ECO_INPUTS)
 
+#
+# The routing session ends with status 3 when the detailed router found a pin
+# without access (DRT-1231); the next session, a new process, starts again
+# from eco_repair.odb with that net's wires off (flow/eco_route.tcl). The
+# sessions after the first log to eco_route_2 and eco_route_3.
 $(FLOW)/reports/eco.txt: $(STAMPS)/eco.sha
+	rm -f $(FLOW)/eco_route_dropped.txt
 	$(call BACKEND,eco,eco)
 	if [ -f $(FLOW)/eco_repair.odb ]; then \
-	  $(call BACKEND,eco_route,eco_route) && $(STREAM); \
+	  status=0; $(call BACKEND,eco_route,eco_route) || status=$$?; \
+	  for session in 2 3; do \
+	    [ $$status -eq 3 ] || break; \
+	    status=0; $(call BACKEND,eco_route_$$session,eco_route) || status=$$?; \
+	  done; \
+	  [ $$status -eq 0 ] && $(STREAM); \
 	fi
 	@$(STAMP) $(ECO_INPUTS)
 	touch $@
