@@ -91,7 +91,7 @@ $(FLOW)/reports/eco.txt: $(STAMPS)/eco.sha
 	  done; \
 	  [ $$status -eq 0 ] && $(STREAM); \
 	fi
-	@$(STAMP) $(ECO_INPUTS)
+	@flow/stamp.sh $(STAMPS)/eco.sha $(ECO_INPUTS)
 	touch $@
 
 # Figures of every stage that has run
