@@ -309,3 +309,13 @@ What was not run
   same routes; the round's global route gives the new net a one-row M6
   guide along the kept wire.
 - The clock branch to the north-east corner is not balanced.
+
+Later correction
+----------------
+
+Run record *The ECO route in a new session after DRT-1231, and the release
+run of 5ce5dc9* corrects this record: the scratch ECO route above ran on 8
+threads, not 7 (its log opens with ``Using 8 thread(s).``), and what sets
+the clean route apart from the stalled ones is that it ran as one session
+from the round's database, where each stalled route called the detailed
+router a second time in the session that DRT-1231 had stopped.

@@ -157,23 +157,16 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- The ECO round's route at the release thread count. On the release
-  run's finish database the round changes 19 nets, and its route stalls at
-  11 violations: ten M6 shorts between the one long net that the round
-  reroutes across the half-open ways and a kept M6 wire of the ways'
-  shared inputs (`wd_in[63]` or `addr_in[6]`), at the same ten points
-  about 4 um apart, and one spacing between VDD and a clock leaf net. It
-  did so with `net1123` (records 17 and 18), with both nets routed again
-  (d749442, the same violations at the same coordinates) and with
-  `net6408`, chosen on the extraction (23d59b5). On 7 threads the same
-  round routed clean and signed off. The round's global route gives the
-  new net a guide of one GCell row on M6, the row that holds the kept
-  wire, and the detailed router held to it keeps the short (record 18).
-  No fix is tried yet; release 1.0 waits for one and for a `make signoff`
-  from a clean checkout that passes.
-- The ECO round's route also stops once on DRT-1231 at a flop pin that it
-  does not change (`u_parser.g_stage[2].held[724]/SE`), and routes again
-  with that pin's net; the retry costs about 14 minutes.
+- The ECO round's route stops once on DRT-1231 at a flop pin that the
+  round does not change (`u_parser.g_stage[2].held[724]/SE`, at
+  (143.4, 36.7) um; within 1 um of it the round's database holds the
+  finish stage's cells at the same places, less the fill). The route
+  then runs again as a new session from the round's database with that
+  pin's net (`net7687`) without wires, which routes clean in two passes.
+  The stopped first session costs about 18 minutes (1,068 s, record 19).
+  Before 5ce5dc9 the route ran again in the same session, and there it
+  kept the stopped call's shorts over the half-open ways through all 64
+  passes (records 17 and 18); why the pin loses its access is not known.
 - `runs/signoff.csv` was recorded from the sign-off of the fanout trial,
   not from a release run. The release runs' figures lie within 2 % of it.
 - The ECO round's detailed route runs its passes over the whole block, so
