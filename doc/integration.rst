@@ -639,14 +639,11 @@ Bump map
 Known limits
 ------------
 
-The block is not signed off. Sign-off's verdict on the build behind these
-notes, and every item that did not pass, are listed below in sign-off's own
-words, together with the slew bar of the project's clock-tree check. Items of
-the check ``record``, and a pending row under which nothing fails any more,
-concern the project's run table and its list of open misses, not the block.
-The release run behind these tables ran whole, but its ECO round's route
-did not converge, so sign-off judged the finish stage's database, which has
-no ECO changes. Its one miss is a hold endpoint at a pass-through input.
+The block is signed off: sign-off's verdict on the build behind these notes,
+the release run of 5ce5dc9, is SIGNOFF PASS, and so is ``signoff run
+--release`` on the same results. Any item that did not pass would be
+listed below in sign-off's own words, together with the slew bar of the
+project's clock-tree check.
 
 .. include:: integration_figures.inc
    :start-after: .. begin-limits
@@ -654,6 +651,12 @@ no ECO changes. Its one miss is a hold endpoint at a pass-through input.
 
 Beyond those, the release has these limits.
 
+- The pass-through side inputs hold the least hold slack, +2.0 ps at FF at
+  ``pt_in_side[55]`` (+8.3 ps at SS), since their registers hang on the
+  latest branch of the clock tree: the port registers lie up to 38.4 ps
+  from the mean clock arrival at SS, inside the 45.45 ps bar but over the
+  35 ps aim. A top that delivers these inputs earlier than the SDC's
+  minimum input delay takes that slack away.
 - Every SRAM figure, and the power and IR drop that rest on it, is an estimate
   (see "SRAM views").
 - The IR drop is static, with ideal supplies at the bump pads. No dynamic
@@ -663,11 +666,6 @@ Beyond those, the release has these limits.
 - The hand-off timing models are exact only at the SDC's driving cell and
   load, hold no paths inside the block, and do not follow the clock pin's
   slew. There is no model of scan shift.
-- The planted-fault figures in "Hand-off views" come from another
-  database than the other tables in these notes (the scratch ECO database
-  of run record *The ECO route's second routing of stalled nets, and the
-  release run of d749442*), since ``make signoff`` does not run ``make
-  handoff-faults``.
 - ``scan_out`` carries each chain's last flop, which no reset clears, so it is
   unknown after reset until the chain is shifted.
 - Sign-off's equivalence check compares the netlists with ``scan_en`` at 0

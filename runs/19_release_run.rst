@@ -160,3 +160,127 @@ Corrections to record 18
   ran outside make. 73c738c writes the stamp to ``stamps/eco.sha``. The
   release run below runs 5ce5dc9, so its ``eco.txt`` is a hash too; the
   round's figures stand in its log.
+
+Release run of 5ce5dc9
+----------------------
+
+``make signoff`` ran from a clean clone of 5ce5dc9 on 8 threads from
+07:52:43 UTC, with an empty build folder. Beside it ran the scratch ECO
+round and its sign-off above, from its start to 09:13 UTC (through the
+global route stage); after that nothing heavy ran beside it until its
+``signoff run --release`` below, which started after its sign-off.
+
+.. list-table:: Stage times of the release run of 5ce5dc9 (elapsed, peak memory)
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak
+     - Record 18's run
+   * - Views and synthesis
+     - 80 s
+     -
+     -
+   * - Floorplan and power grid
+     - 99 s
+     - 1.5 GB
+     -
+   * - Global placement
+     - 534 s
+     - 1.7 GB
+     - 452 s
+   * - Placement repair, scan stitching
+     - 100 s
+     - 1.3 GB
+     -
+   * - Clock tree
+     - 620 s
+     - 1.7 GB
+     - 557 s
+   * - Global route with repairs
+     - 4,050 s
+     - 2.9 GB
+     - 3,852 s
+   * - Recover
+     - 114 s
+     - 2.1 GB
+     - 98 s
+   * - Detailed route
+     - 3,500 s
+     - 32.4 GB
+     - 3,209 s
+   * - Finish
+     - 224 s
+     - 3.2 GB
+     - 216 s
+   * - ECO repair
+     - 175 s
+     - 2.7 GB
+     - 109 s
+   * - ECO route, first session (DRT-1231)
+     - 1,069 s
+     - 33.0 GB
+     - 4,634 s in one session, stopped
+   * - ECO route, second session
+     - 1,924 s
+     - 33.0 GB
+     -
+   * - Sign-off (``signoff run``)
+     - about 25 min (11:21 to 11:46 UTC)
+     -
+     -
+   * - Own checks, hand-off views
+     - ENDTIMES
+     -
+     -
+
+The global route and recover reports equal records 17's and 18's line for
+line, the detailed route went through the same counts (26228, 5107, 4015,
+346, 27, 3, 3, 0), and the finish stage's DEF equals record 18's byte for
+byte. The ECO round read the flow's own extraction, not sign-off's as the
+scratch round above did, and chose the same endpoint, made the same five
+cells' change and reported the same figures::
+
+    eco: worst hold endpoint u_passthru.stage1_side[53]$_DFF_P_/D, -12.9 ps
+    eco: wires of net6408 removed, the resizer estimates from placement
+    eco: ss parasitics from build/flow/final.spef
+    after repair  hold ff  WNS      2.9 ps  TNS        0.0 ps
+
+Its route went as the scratch route's did, and its final DEF equals the
+scratch round's byte for byte::
+
+    eco_route:    [ERROR DRT-1231] Pin u_parser.g_stage\[2\].held\[724\]$_DFF_P_/SE does not have access point
+                  eco: DRT-1231 on net7687; the next session takes their wires off
+    eco_route_2:  [INFO DRT-0199]   Number of violations = 27.
+                  [INFO DRT-0199]   Number of violations = 0.
+                  routing       0 violations
+
+Sign-off of the final database::
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  record       27 of 27 items passed
+    SIGNOFF PASS trento_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the scratch database in the table above
+(setup +8.3 / +139.0 / +190.4 ps, hold +8.3 / +6.3 / +2.0 ps, shift setup
++531.9 ps, core_clk mean 295.3 / 222.8 / 182.1 ps, port spread 38.4 / 31.3
+/ 27.2 ps, clock-pin slew 51.0 ps at TT, IR 1.03 / 0.92 % at 48.21 mW,
+69,541 cells). The worst setup path at SS is
+``g_engine[2].u_siphash.done`` into ``events[7]``.
+
+Own checks of the same run::
+
+    SCAN SHIFT PASS          12650 flops on 8 chains, 0 mismatches, 0 unknown
+    PASS  slvt  656 SLVT of 69541 standard cells (fill, decap and taps aside), 0.94 %, limit 25 %
+    PASS  outline  die 245.106 x 188.730 um, 1.2987 to 1
+    MET   insertion/core_clk/SS  aim: mean near 300 ps (270 to 330); min 251.1 mean 295.3 max 333.7 ps
+    PASS  port_arrival/core_clk/SS  farthest 38.4 ps at u_passthru.stage1_side[60]$_DFF_P_/CLK (333.7 ps)
+    PASS  slew/func/TT  worst clock-pin slew 51.0 ps (74.0 ps at SS, no bar)
+    PASS  VDD  worst drop 9.21 mV, 1.32 % of 0.70 V at 1.25 x the workload (limit 3 %)
+    PASS  VSS  worst drop 8.15 mV, 1.16 % of 0.70 V at 1.25 x the workload (limit 3 %)
+    own checks passed: scan-shift four-state-final check-cells check-clock-tree check-ir
+
+The IR check analysed 1.25 x 48.21 = 60.26 mW, of which 27.50 mW is the
+SRAM estimate and 32.76 mW logic. The four-state check also caught its
+three planted reset faults and its two planted scan faults.

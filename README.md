@@ -11,61 +11,56 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of the release run, cells in grey and the eight SRAMs named](runs/17_final.png)
+![Routed trento_cse of the release run of 5ce5dc9, cells in grey and the eight SRAMs named](runs/19_final.png)
 
-The block is **not signed off**, and release 1.0 is not declared: it waits
-for a `make signoff` from a clean checkout that gives SIGNOFF PASS. The
-last release run, `make signoff` from a clean clone of d749442
-(`runs/18_release_run.rst`), matched record 17's run through the finish
-stage, line for line and with a byte-equal DEF. Its ECO round's route
-stalled at 11 violations and was stopped after 3 h 42 min, so no sign-off
-judged it. Sign-off of that finish database, in record 17, gave SIGNOFF
-FAIL with 28 checks passed and one failed:
+**Release 1.0, at commit 5ce5dc9.** `make signoff` from a clean clone of
+5ce5dc9, with an empty build folder, ran uninterrupted on 8 threads from
+07:52 UTC (`runs/19_release_run.rst`) and gave **SIGNOFF PASS** for
+trento_cse, 29 checks passed and five not applicable (frozen, antenna,
+rebuilt, levels, faults). Every own check passed on its final database, and
+the hand-off views were built from it and read back. `signoff run
+signoff/trento_cse.toml --release` on the same results is in the record.
+Commits after 5ce5dc9 change only where the ECO recipe writes its stamp and
+the documents.
 
-- slack: hold misses on one endpoint, the pass-through input
-  `pt_in_side[53]` into `u_passthru.stage1_side[53]`, by 5.4 ps at SS,
-  3.2 ps at TT and 4.4 ps at FF, in both modes. Setup is met at every
-  corner (+8.3 ps at SS).
-
-The ECO round fixes that miss. On a scratch route of the same round (7
-threads, record 18) the routed database gave **SIGNOFF PASS**, 29 checks
-passed, with hold +0.8 ps at FF, and every own check and all 17 hand-off
-read-backs passed on it. That database does not come from a release run,
-so it is not the release. At the release thread count the round's route
-stalls: a net routed again across the half-open ways shorts against a kept
-M6 wire of the ways' shared inputs at ten fixed points, whichever net the
-round reroutes (see "Open items").
+What is closed: setup and hold at every corner in both modes, slew and
+capacitance, the clock targets (insertion near 300 ps, every port register
+within 45.45 ps of the mean, clock-pin slew), IR drop, DRC and LVS, the
+outline, the bench's rates and latency, coverage and mutants. What stays
+open is listed under "Open items"; the main ones are the ECO route's lost
+first session on DRT-1231 (about 18 minutes), the port-register spread of
+38.4 ps against the 35 ps aim, the thin hold slack of the pass-through side
+inputs (+2.0 ps at FF), and the typical-only SRAM views, on which every
+SRAM timing and power figure rests.
 
 ## Targets and results
 
-Figures come from the full `signoff run` of the finish stage's database and
-GDS in the release run of 1ed7d1b (`runs/17_release_run.rst`), and the own
-checks from the same run. The release run of d749442 reached the same
-finish database (`runs/18_release_run.rst`). Later commits change the ECO
-round and the documents. Timing is on sign-off's extraction with the SDC's 5% OCV derates
+Figures come from the release run of 5ce5dc9 (`runs/19_release_run.rst`):
+its `signoff run` of the final database and GDS, and the own checks of the
+same run. Timing is on sign-off's extraction with the SDC's 5% OCV derates
 and uncertainty, and rests on the typical-only fakeram views derated by
 10%. SRAM power is the specification's estimate, so power and IR drop are
 estimates too.
 
 | Target | Limit | Result | From |
 |---|---|---|---|
-| Setup, func | 0 ps | +8.3 ps at SS, +138.5 at TT, +190.5 at FF | sign-off run |
-| Hold, func and shift | 0 ps | -5.4 ps at SS, -3.2 at TT, -4.4 at FF, one endpoint (`pt_in_side[53]`) | sign-off run |
-| Setup, shift | 0 ps | +532.8 ps at SS | sign-off run |
+| Setup, func | 0 ps | +8.3 ps at SS, +139.0 at TT, +190.4 at FF | sign-off run |
+| Hold, func and shift | 0 ps | +8.3 ps at SS, +6.3 at TT, +2.0 at FF (worst at `pt_in_side[57]` and `pt_in_side[55]` into the pass-through side registers) | sign-off run |
+| Setup, shift | 0 ps | +531.9 ps at SS | sign-off run |
 | Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 295.3 ps (222.8 at TT, 182.1 at FF) | sign-off run, `make check-clock-tree` |
-| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 38.2 ps at SS, 31.2 at TT, 27.2 at FF | sign-off run, `make check-clock-tree` |
+| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 38.4 ps at SS, 31.3 at TT, 27.2 at FF | sign-off run, `make check-clock-tree` |
 | Clock-pin slew at TT | 60 ps at every pin of the tree | 51.0 ps | sign-off run, `make check-clock-tree` |
 | Slew and capacitance | Liberty's | met at every corner in both modes | sign-off run |
 | Buffer at each port that switches | every port | met | sign-off run |
 | Static IR drop | 2.4% at the workload's power | 1.03% VDD, 0.92% VSS at 48.21 mW | sign-off run |
-| Static IR drop at 1.25 x the workload's power | 3% | 1.32% VDD, 1.16% VSS at 60.27 mW (27.50 mW of it the SRAM estimate) | `make check-ir` |
+| Static IR drop at 1.25 x the workload's power | 3% | 1.32% VDD, 1.16% VSS at 60.26 mW (27.50 mW of it the SRAM estimate) | `make check-ir` |
 | DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the rules that stock blocks break; LVS clean | sign-off run |
-| SLVT share of instances | 25% | 0.94% (656 of 69,536) | `make check-cells` |
+| SLVT share of instances | 25% | 0.94% (656 of 69,541) | `make check-cells` |
 | Scan chains | every chain shifts | 8 of 8 chains shift clean (1,792 or 1,793 flops on core_clk, 100 on fab_clk) | `make scan-shift` |
 | IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
 | IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
 | SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | sign-off run, bench run `latency` |
-| Cells | 100,000 (planned 50,000) | 69,536 placed (56,324 after synthesis) | sign-off run |
+| Cells | 100,000 (planned 50,000) | 69,541 placed (56,324 after synthesis) | sign-off run |
 | Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 56.0% routed; 245.1 x 188.7 um (46,259 um2), 1.299 to 1 | sign-off run |
 | Power at the workload | | 48.21 mW at TT, of which 22.1 mW the SRAM estimate | sign-off run |
 | Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
@@ -108,12 +103,14 @@ then the team's own checks of what the command does not judge:
 Each of them fails on a missing input or an unparsed line, and each has been
 seen to fail on planted faults (`make own-check-faults`). The target fails
 when the command's verdict is FAIL or any own check fails. The release run
-of record 17 took 3 h 36 min on 8 threads from a clean clone (global route
-with its repairs 46 minutes, detailed route 48 minutes at a peak of
-32.7 GB, the ECO round's failed route 44 minutes, sign-off 22 minutes, and
-the own checks and the hand-off about 30 minutes; `runs/17_release_run.rst`).
-The release run of record 18 reached the ECO round's route after about 2 h 30 min
-with other runs beside it, and was stopped in that route.
+of record 19 (5ce5dc9) took 4 h 27 min on 8 threads from a clean clone,
+07:52 to 12:20 UTC: global route with its repairs 68 minutes, detailed
+route 58 minutes at a peak of 32.4 GB, the ECO round 53 minutes (its first
+routing session, lost to DRT-1231, 18 of them), sign-off 25 minutes, and
+the own checks and the hand-off 34 minutes (`runs/19_release_run.rst`).
+A scratch ECO round and its sign-off ran beside it for its first 80
+minutes, and `signoff run --release` beside its own checks and hand-off
+(11:47 to 12:08 UTC).
 
 CI also runs `make formal-counter`, which checks the event counters of
 `cse_regs` in SymbiYosys (see "Open items") and fails when a task fails or
@@ -168,14 +165,15 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   kept the stopped call's shorts over the half-open ways through all 64
   passes (records 17 and 18); why the pin loses its access is not known.
 - `runs/signoff.csv` was recorded from the sign-off of the fanout trial,
-  not from a release run. The release runs' figures lie within 2 % of it.
+  not from a release run. The release run of record 19 passed all 27 of
+  its items.
 - The ECO round's detailed route runs its passes over the whole block, so
   even 10 nets take 30 minutes and 33 GB.
 - Global route takes 46 minutes, most of it hold repair at a 15 ps margin
   (654 buffers in the release run).
 - The ECO round's global route charges the kept wires (record 16), but its
   zero overflow says nothing about crowding inside a GCell.
-- The port registers lie up to 38.2 ps from the mean clock arrival at SS,
+- The port registers lie up to 38.4 ps from the mean clock arrival at SS,
   inside the 45.45 ps bar but over the aim of 35 ps. The latest are the
   pass-through side registers in the north-east, whose branch is slower
   at every level from level 3 down (41 ps over the branch of
