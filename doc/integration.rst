@@ -508,9 +508,9 @@ Planted faults
 ``make handoff-faults`` plants one fault in a copy of each view, runs the
 view's own read-back on it, and fails unless every read-back fails with the
 expected message. ``make signoff`` does not run it, so its figures are not
-generated. They come from the hand-off of the scratch ECO database that signed
-off in the run record *The ECO route's second routing of stalled nets, and
-the release run of d749442*, where all eight were caught.
+generated. They come from ``make handoff-faults`` on the hand-off of the
+release run of 5ce5dc9 (run record *The ECO route in a new session after
+DRT-1231, and the release run of 5ce5dc9*), where all eight were caught.
 
 .. list-table::
    :header-rows: 1
@@ -529,9 +529,9 @@ the release run of d749442*, where all eight were caught.
    * - Bump map with one bump moved 5 um
      - the bump table in these notes differs
    * - Functional SS SDC with one input budget 5 ps late
-     - 596 of 5,171 slacks beyond 0.01 ps, worst -5.001 ps
+     - 596 of 5,172 slacks beyond 0.01 ps, worst -5.001 ps
    * - Shift SS SDC built with the kit's sequential views
-     - core_clk mean 302.69 ps against sign-off's 295.32 ps
+     - core_clk mean 302.68 ps against sign-off's 295.32 ps
    * - SS model with one setup check 2 ps larger (``ahb_hready``)
      - 1 of 5,168 slacks beyond 1.0 ps, worst -2.000 ps
 

@@ -778,7 +778,10 @@ release run of *Sign-off of the fanout trial, and the clock gates' size
 rule* core_clk reached its registers at 235.4 to 355.0 ps at the tree stage
 and at 237.1 to 357.3 ps on global routes (SS, earliest and latest, with
 the OCV derates), and at a mean of 295.3 ps on sign-off's extraction of the
-routed block, with 51.0 ps of clock-pin slew at TT at worst. Each SRAM's clock pin
+routed block, with 51.0 ps of clock-pin slew at TT at worst. The release
+run of 5ce5dc9 (run record *The ECO route in a new session after DRT-1231,
+and the release run of 5ce5dc9*) built the same tree, with the same figures
+on sign-off's extraction of its final database. Each SRAM's clock pin
 gets a BUFx16f beside it, fed from the input net of the nearest leaf
 buffer, so a macro is clocked like the registers around it. The fabric
 clock's hundred registers are left to the tree builder.

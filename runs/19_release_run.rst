@@ -230,7 +230,7 @@ global route stage); after that nothing heavy ran beside it until its
      -
      -
    * - Own checks, hand-off views
-     - ENDTIMES
+     - about 34 min (11:46 to 12:20 UTC)
      -
      -
 
@@ -284,3 +284,46 @@ Own checks of the same run::
 The IR check analysed 1.25 x 48.21 = 60.26 mW, of which 27.50 mW is the
 SRAM estimate and 32.76 mW logic. The four-state check also caught its
 three planted reset faults and its two planted scan faults.
+
+The hand-off views were built from the same database and sign-off's
+parasitics, and every read-back passed::
+
+    read-back: 17 of 17 passed
+
+``make signoff`` ended with exit 0 at 12:19:44 UTC, 4 h 27 min after its
+start, within the five hours that the run time allows even with the
+scratch runs beside its first 80 minutes.
+
+The release
+-----------
+
+``signoff run signoff/trento_cse.toml --release --out
+build/signoff_release`` on the release run's results (11:47 to 12:08 UTC,
+beside the own checks and the hand-off)::
+
+    SIGNOFF PASS trento_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is declared at 5ce5dc9. The integration notes' generated
+figures were written from this build by ``make integration-figures``.
+
+``make handoff-faults`` in the release clone afterwards planted one fault
+in a copy of each view and ran its read-back on it::
+
+    handoff faults: 8 of 8 caught
+
+What was not run, and what stays open
+-------------------------------------
+
+- The ECO route's first session still ends on DRT-1231 at
+  ``u_parser.g_stage[2].held[724]/SE`` and costs 1,069 s. Within 1 um of
+  that flop the round's database holds the finish stage's cells at the
+  same places, less the fill; why the pin loses its access is not known,
+  and no way to find it before the first call was tried.
+- The port registers lie up to 38.4 ps from the mean arrival at SS,
+  against the 35 ps aim, and the pass-through side inputs hold the least
+  hold slack (+2.0 ps at FF). The north-east branch of the tree is not
+  balanced (record 18).
+- The global route stage with its hold repair takes 46 (record 17) to 68
+  minutes (this run, with the scratch runs beside it).
+- ``runs/signoff.csv`` stays as recorded from the fanout trial; the release
+  run passed all 27 of its items.

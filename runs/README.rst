@@ -308,6 +308,30 @@ are estimates.
      - 0
      - 11 (ECO route)
      - 9,915 cells
+   * - `The ECO route in a new session after DRT-1231, and the release run of 5ce5dc9 <19_release_run.rst>`_, ECO round of 5ce5dc9 on the release run's build
+     - ECO route clean in its second session (27, 0) after DRT-1231 ended the first (scratch)
+     - +8.3 (flow's extraction, routed)
+     - 0
+     - -1.7 (FF, flow's extraction)
+     - 0
+     - 0
+     - 9,915 cells
+   * - `The ECO route in a new session after DRT-1231, and the release run of 5ce5dc9 <19_release_run.rst>`_, sign-off of that database
+     - SIGNOFF PASS, 29 passed (scratch database, not a release run)
+     - +8.3 (func, SS)
+     - 0
+     - +2.0 (FF), +8.3 (SS)
+     -
+     - 0
+     - 9,915 cells
+   * - `The ECO route in a new session after DRT-1231, and the release run of 5ce5dc9 <19_release_run.rst>`_, release run of 5ce5dc9
+     - SIGNOFF PASS, 29 passed; own checks passed; hand-off 17 of 17 read back; ``--release`` PASS
+     - +8.3 (func, SS)
+     - 0
+     - +2.0 (FF), +8.3 (SS)
+     - 0 (ECO)
+     - 0
+     - 9,915 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of

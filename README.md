@@ -169,8 +169,9 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   its items.
 - The ECO round's detailed route runs its passes over the whole block, so
   even 10 nets take 30 minutes and 33 GB.
-- Global route takes 46 minutes, most of it hold repair at a 15 ps margin
-  (654 buffers in the release run).
+- Global route takes 46 minutes (record 17) to 68 minutes (record 19,
+  with other runs beside it for most of the stage), most of it hold repair
+  at a 15 ps margin (654 buffers).
 - The ECO round's global route charges the kept wires (record 16), but its
   zero overflow says nothing about crowding inside a GCell.
 - The port registers lie up to 38.4 ps from the mean clock arrival at SS,
