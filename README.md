@@ -18,8 +18,9 @@ engines (`NUM_ENGINES`, set from the first synthesis).
 07:52 UTC (`runs/19_release_run.rst`) and gave **SIGNOFF PASS** for
 trento_cse, 29 checks passed and five not applicable (frozen, antenna,
 rebuilt, levels, faults). Every own check passed on its final database, and
-the hand-off views were built from it and read back. `signoff run
-signoff/trento_cse.toml --release` on the same results is in the record.
+the hand-off views were built from it and all 17 read back. `signoff run
+signoff/trento_cse.toml --release` on the same results gave SIGNOFF PASS
+as well.
 Commits after 5ce5dc9 change only where the ECO recipe writes its stamp and
 the documents.
 
