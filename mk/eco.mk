@@ -12,7 +12,7 @@ ECO_LOGS := $(ECO)/logs
 ECO_SIGNOFF_CONFIG := signoff/trento_cse_scan_out.toml
 ECO_SIGNOFF_OUT := build/signoff/trento_cse_scan_out
 ECO_CHECKS_OUT := $(ECO)/checks
-ECO_OWN_CHECKS := eco-scan-shift eco-four-state eco-four-state-base eco-check-cells eco-check-clock-tree eco-check-ir
+ECO_OWN_CHECKS := eco-scan-shift eco-four-states eco-check-cells eco-check-clock-tree eco-check-ir
 
 ECO_SESSION = mkdir -p $(ECO_LOGS) && /usr/bin/time -f "elapsed %e s, peak memory %M KB" -o $(ECO_LOGS)/$(1).time \
 	env FLOW_OUT=$(ECO) ECO_BASE=$(FLOW) ECO_SOURCES=$(ECO_SOURCES) \
@@ -58,6 +58,10 @@ eco-own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "release 1.1 own checks failed:$$failed"; exit 1; fi; \
 	echo "release 1.1 own checks passed: $(ECO_OWN_CHECKS)"
+
+# Both four-state runs at once, from one set of patched copies
+eco-four-states:
+	$(MAKE) -j2 --output-sync=target eco-four-state eco-four-state-base
 
 eco-scan-shift:
 	python3 scripts/scan_shift.py --netlist $(ECO)/final.v --chains $(ECO)/reports/scan_chains.txt \
