@@ -24,11 +24,11 @@ ECO_STREAM = $(PYTHON_EXE) flow/stream_gds.py --platform $(PLATFORM) --def $(ECO
 
 eco-scan-out: $(ECO)/reports/eco.txt
 
-ECO_INPUTS = $(FLOW)/final.odb eco/scan_out.tcl eco/patches/route_scan_out.patch flow/eco_route.tcl \
+ECO_SCAN_OUT_INPUTS = $(FLOW)/final.odb eco/scan_out.tcl eco/patches/route_scan_out.patch flow/eco_route.tcl \
 	flow/chains.tcl flow/stream_gds.py $(BACKEND_COMMON)
 
 $(ECO_STAMPS)/scan_out.sha: FORCE
-	@flow/stamp.sh $@ $(ECO_INPUTS)
+	@flow/stamp.sh $@ $(ECO_SCAN_OUT_INPUTS)
 
 # The gates and their nets in one session; the route of the changed nets,
 # fill and the hand-off database in the next, a patched copy of the flow's
