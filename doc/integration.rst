@@ -205,7 +205,17 @@ clock gate, and it holds the SRAM chip enables low, so shifting never touches
 a macro while capture cycles still exercise the read paths. The ASAP7 scan
 flop has only an inverted output, so some chains deliver the complement of
 the bits shifted in. The order and polarity of every flop are in the chain
-report of the netlist (``build/flow/reports/scan_chains.txt``).
+report of the netlist (``build/eco_scan_out/reports/scan_chains.txt``, equal
+to release 1.0's ``build/flow/reports/scan_chains.txt``).
+
+In release 1.1 every ``scan_out`` bit passes an AND2 gate with ``scan_en``
+in front of its port buffer, so it is 0 whenever ``scan_en`` is low, from
+the first cycle after reset on, and the top's wiring sees no functional
+data on it. In functional mode the eight outputs are constant, so the
+hand-off models give them no arc and the functional SDCs time no path to
+them. In release 1.0 each bit carries its chain's last flop in every mode,
+which no reset clears, so it is unknown after reset until a chain is
+shifted.
 
 .. include:: integration_figures.inc
    :start-after: .. begin-scan
@@ -666,8 +676,9 @@ Beyond those, the release has these limits.
 - The hand-off timing models are exact only at the SDC's driving cell and
   load, hold no paths inside the block, and do not follow the clock pin's
   slew. There is no model of scan shift.
-- ``scan_out`` carries each chain's last flop, which no reset clears, so it is
-  unknown after reset until the chain is shifted.
+- In release 1.0, ``scan_out`` carries each chain's last flop, which no reset
+  clears, so it is unknown after reset until the chain is shifted. Release
+  1.1 holds it at 0 outside shift (see "Scan").
 - Sign-off's equivalence check compares the netlists with ``scan_en`` at 0
   only.
 - One branch of the RTL is never taken by the testbench, the saturation of a

@@ -64,7 +64,7 @@ Ports
      - out
      - 8
      - core, fab
-     - Scan chain outputs
+     - Scan chain outputs. 0 while ``scan_en`` is low
    * - ``seg_tdata``
      - in
      - 512

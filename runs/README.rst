@@ -332,13 +332,32 @@ are estimates.
      - 0 (ECO)
      - 0
      - 9,915 cells
+   * - `The scan_out ECO of release 1.1 on release 1.0's routed database <20_scan_out_eco.rst>`_, ECO on the build of record 19's release run
+     - 8 gates added, 17 nets routed again, clean in three passes (52, 6, 0) (scratch)
+     - +8.3 (flow's extraction, routed)
+     - 0
+     - -1.7 (FF, flow's extraction)
+     - 0
+     - 0
+     - 9,916 cells
+   * - `The scan_out ECO of release 1.1 on release 1.0's routed database <20_scan_out_eco.rst>`_, sign-off of that database
+     - SIGNOFF PASS for trento_cse-scan_out, 29 passed, after ``--record`` (scratch database, not a release run)
+     - +8.3 (func, SS)
+     - 0
+     - +2.1 (FF), +10.4 (SS)
+     -
+     - 0
+     - 9,916 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
 1.7 GB (global placement 357 s, the power grid 68 s).
 
-``signoff.csv`` holds the main figures of a full sign-off run, as
-``signoff run signoff/trento_cse.toml --record`` wrote them, and the sign-off
-check ``record`` holds later runs to them. It was last recorded from the
-sign-off of the fanout trial (run record *Sign-off of the fanout trial, and
-the clock gates' size rule*).
+``signoff.csv`` holds the main figures of a full sign-off run of each
+configuration, as ``signoff run CONFIGURATION --record`` wrote them, and the
+sign-off check ``record`` holds later runs to them. The rows of trento_cse
+were recorded on the build of the release run of 5ce5dc9 (run record *The
+ECO route in a new session after DRT-1231, and the release run of
+5ce5dc9*), and those of trento_cse-scan_out on the ECO's first run on that
+build (run record *The scan_out ECO of release 1.1 on release 1.0's routed
+database*).

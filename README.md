@@ -24,6 +24,16 @@ as well.
 Commits after 5ce5dc9 change only where the ECO recipe writes its stamp and
 the documents.
 
+**Release 1.1, in progress.** Release 1.1 gates every `scan_out` bit with
+`scan_en` in the layout of release 1.0, so the pins are 0 outside shift, as
+a functional ECO on release 1.0's routed database (`make eco-scan-out`,
+`runs/20_scan_out_eco.rst`). On a copy of the build of release 1.0's
+release run, the ECO added its 8 gates, moved and removed no cell and
+routed 17 nets again, and `signoff run signoff/trento_cse_scan_out.toml`
+gave **SIGNOFF PASS** for trento_cse-scan_out (29 passed, [frozen] from
+release 1.0's final database). That is a scratch run, not a `make signoff`
+from a clean checkout, so release 1.1 is not declared yet.
+
 What is closed: setup and hold at every corner in both modes, slew and
 capacitance, the clock targets (insertion near 300 ps, every port register
 within 45.45 ps of the mean, clock-pin slew), IR drop, DRC and LVS, the
@@ -103,7 +113,25 @@ then the team's own checks of what the command does not judge:
 
 Each of them fails on a missing input or an unparsed line, and each has been
 seen to fail on planted faults (`make own-check-faults`). The target fails
-when the command's verdict is FAIL or any own check fails. The release run
+when the command's verdict is FAIL or any own check fails.
+
+`make signoff` then builds release 1.1 on release 1.0's final database and
+signs it off as well, and fails when either release fails. Release 1.0's
+RTL, constraints and flow scripts are not changed by it, and every change
+that the ECO needs to a file of release 1.0 is a patch in `eco/patches/`
+that `make eco-sources` applies to copies in `build/eco_scan_out/src/`.
+The order follows memory, since the ECO's detailed route takes 34 GB and a
+sign-off 13 GB: the ECO alone, then both sign-offs side by side, then the
+own checks of both releases beside their hand-offs. Each branch logs to
+`build/logs/`.
+
+| Target | Release 1.1 |
+|---|---|
+| `eco-scan-out` | The ECO in `build/eco_scan_out/`: `eco/scan_out.tcl` places the gates and connects them, and a patched copy of the flow's ECO route routes the changed nets, fills and writes the database, DEF, GDS, netlist and parasitics |
+| `eco-signoff-command` | `signoff run signoff/trento_cse_scan_out.toml`, with the same limits, the patched bench, a [frozen] table from release 1.0's final database and goals for the cells and nets that the change may touch |
+| `eco-own-checks` | Scan shift, cells, clock tree and IR on the ECO's database, and the patched four-state run, which must pass on the ECO's netlist (`eco-four-state`) and fail on release 1.0's at the `scan_out` check alone (`eco-four-state-base`) |
+| `eco-handoff` | The hand-off views of the ECO's database, read back as release 1.0's, with its LEF abstract held to release 1.0's |
+| `eco-slack-moves`, `eco-picture` | Endpoint slacks that moved against release 1.0, and the pictures of the run record | The release run
 of record 19 (5ce5dc9) took 4 h 27 min on 8 threads from a clean clone,
 07:52 to 12:20 UTC: global route with its repairs 68 minutes, detailed
 route 58 minutes at a peak of 32.4 GB, the ECO round 53 minutes (its first
@@ -148,12 +176,30 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 | `model/`, `tests/` | Python reference model, its tests, directed cases and the four-state check |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the bump map |
-| `signoff/` | Sign-off configuration and the specification's locked limits |
+| `signoff/` | Sign-off configurations of both releases, their shared settings and the specification's locked limits |
+| `eco/` | Release 1.1's ECO scripts, and its patches to copies of release 1.0's files |
 | `scripts/` | Floorplan and scan target check, power feed points, four-state check, scan shift simulation, cell, clock-tree and IR checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table and a record of each run that decided something |
 
 ## Open items
+
+- Release 1.1 is signed off only on a scratch run: the ECO on a copy of
+  the build of release 1.0's release run (record 20). The release run of
+  `make signoff` from a clean checkout, which builds and signs off both
+  releases, is still to run; it is expected to take about five hours on 8
+  threads.
+- The ECO's detailed route works over the whole block, so its 17 nets take
+  23 minutes and 34 GB, and it can't run beside a sign-off (13 GB) on this
+  machine. A first try beside one was ended by the kernel at 32 GB.
+- The ECO's four-state run drives narrow traffic: one-beat IPv4 SYNs and
+  their ACKs, register reads and one seed, with each domain reset once at
+  one phase. After the second and third resets it judges only `scan_out`.
+- In functional mode the ECO's `scan_out` bits have no arc in the hand-off
+  models, as for the other constant outputs, and there is no model of scan
+  shift.
+- The stream writes the date into the GDS, so two streams of one DEF differ
+  in 292 header bytes; runs are compared on their DEF.
 
 - The ECO round's route stops once on DRT-1231 at a flop pin that the
   round does not change (`u_parser.g_stage[2].held[724]/SE`, at
@@ -165,9 +211,10 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   Before 5ce5dc9 the route ran again in the same session, and there it
   kept the stopped call's shorts over the half-open ways through all 64
   passes (records 17 and 18); why the pin loses its access is not known.
-- `runs/signoff.csv` was recorded from the sign-off of the fanout trial,
-  not from a release run. The release run of record 19 passed all 27 of
-  its items.
+- `runs/signoff.csv` holds release 1.0's figures recorded with `--record`
+  on the build of record 19's release run, and release 1.1's recorded on
+  the ECO's scratch run of record 20. A release run of release 1.1 has not
+  been judged against them yet.
 - The ECO round's detailed route runs its passes over the whole block, so
   even 10 nets take 30 minutes and 33 GB.
 - Global route takes 46 minutes (record 17) to 68 minutes (record 19,
