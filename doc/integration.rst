@@ -283,6 +283,12 @@ Hand-off views
 database (``build/flow/final.odb``) and from the parasitics that sign-off
 extracted from it (``build/signoff/trento_cse/parasitics``). It reruns no
 stage of the flow, so both must exist, and ``make signoff`` runs it last.
+Release 1.1's views come the same way from the ECO's database
+(``build/eco_scan_out/final.odb``) and its sign-off's parasitics
+(``build/signoff/trento_cse_scan_out/parasitics``), through ``make
+eco-handoff``, into ``build/eco_scan_out/handoff``. Its LEF abstract must
+equal release 1.0's, and its models and functional SDCs state that the
+``scan_out`` bits are constant in functional mode.
 Every view is read back by a tool that did not write it, and the target
 fails on any read error or mismatch. ``MANIFEST.txt`` lists each file with
 its sha256, its size and the verdict of its read-back. ``make

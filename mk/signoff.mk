@@ -49,7 +49,7 @@ signoff: finish
 	[ $$handoff_status -eq 1 ] && status=1; \
 	[ $$handoff_status -eq 2 ] && eco_status=1; \
 	for log in eco_scan_out signoff_1.0 signoff_1.1 own_checks_1.0 own_checks_1.1 handoff_1.0 handoff_1.1; do \
-	  if [ -f $(SIGNOFF_LOGS)/$$log.log ]; then echo "== $$log"; tail -n 2 $(SIGNOFF_LOGS)/$$log.log; fi; \
+	  if [ -f $(SIGNOFF_LOGS)/$$log.log ]; then echo "== $$log"; { grep -v "^make\[" $(SIGNOFF_LOGS)/$$log.log || true; } | tail -n 2; fi; \
 	done; \
 	echo "release 1.0: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
 	echo "release 1.1: $$([ $$eco_status -eq 0 ] && echo passed || echo failed)"; \

@@ -153,11 +153,13 @@ from its sign-off of record 19's build, the ECO from the run above.
 ``make eco-slack-moves`` times every endpoint of both databases in each
 mode and corner on each one's sign-off parasitics and lists those whose
 slack moved by more than 0.5 ps (``slack/moves.txt``). Of 40,565
-endpoints, 35 to 54 moved in setup and 32 to 47 in hold. The worst of
-them are pass-through side registers and outputs, context registers and
-outputs and the ``scan_out`` ports, which lie in the north, where the
-chain ends of chains 3 to 6 now run from their flops to the gates. The
-largest moves::
+endpoints, 35 to 54 moved in setup and 32 to 47 in hold. The 22 listed
+first are the ``scan_out`` ports, context registers along the top edge, and
+pass-through side registers at x 190 to 198 um and y 167 to 174 um with
+the outputs that they drive. These sit beside the flop of chain 4's end
+(``u_passthru.stage1_side[44]``, at (180.4, 178.5) um), whose net was
+routed again to its gate 60 um to the west, and the rerouted ends of chains
+3, 5 and 6 along the top. The largest moves::
 
     func_SS hold   u_passthru.stage1_side[57]/D      8.28 ->  11.09 ps
     func_SS hold   u_passthru.stage1_side[59]/D     17.88 ->  26.68 ps
@@ -287,11 +289,65 @@ release 1.0's tables it stopped, which is its bad input seen once). The
 patched SDC writer puts the matching comment at the ``scan_out`` budgets of
 each mode.
 
-The make target
----------------
+The make targets
+----------------
 
 ``make eco-scan-out`` then ran the ECO again through its recipe, from the
 same start (1,409 s: the first session 30 s, the route 1,368 s at a peak of
 34.4 GB). Its DEF and netlist are byte-equal to the first run's and its
 database has the hash that sign-off recorded, so the sign-off above holds
-for it. The GDS differs in its header, since the stream writes the date.
+for it. The GDS differs in its header, since the stream writes the date
+(two streams of one DEF differ in 292 header bytes).
+
+Last, ``make signoff`` ran on the same build (19:59 to 21:12 UTC, 4,371 s,
+8 threads), where the stamps of release 1.0 matched through its ECO round,
+so it ran everything after that round. A first try found that the ECO
+stage's stamp inputs, under the name of release 1.0's, had replaced them,
+so that ``make final`` ran release 1.0's round again; they got a name of
+their own before this run. The run's summary::
+
+    == signoff_1.0
+    SIGNOFF PASS trento_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == signoff_1.1
+    SIGNOFF PASS trento_cse-scan_out: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    == own_checks_1.0
+    own checks passed: scan-shift four-state-final check-cells check-clock-tree check-ir
+    == own_checks_1.1
+    release 1.1 own checks passed: eco-scan-shift eco-four-states eco-check-cells eco-check-clock-tree eco-check-ir
+    == handoff_1.0
+    read-back: 17 of 17 passed
+    == handoff_1.1
+    build/eco_scan_out/handoff/trento_cse.lef: every pin and obstruction as in release 1.0's build/handoff/trento_cse.lef
+    release 1.0: passed
+    release 1.1: passed
+
+Both sign-offs now pass ``record`` against the rows recorded above. The
+ECO's DEF is again byte-equal to the first run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (UTC)
+     - Minutes
+   * - ECO, alone
+     - 20:01 to 20:25
+     - 23
+   * - Both sign-offs, side by side
+     - 20:25 to 20:48
+     - 23
+   * - Own checks of both releases, beside both hand-offs
+     - 20:48 to 21:12
+     - 24
+
+With release 1.0's flow through its ECO round, 3 h 28 min in record 19's
+release run, a run from a clean checkout would take about 4 h 40 min.
+
+Not run
+-------
+
+``make signoff`` from a clean checkout, which is the release run of
+release 1.1, has not run, so release 1.1 is not declared, and ``signoff
+run signoff/trento_cse_scan_out.toml --release`` has not run either. The
+ECO's route still works over the whole block (23 minutes and 34 GB for 17
+nets), which is why nothing heavy runs beside it.

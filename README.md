@@ -29,10 +29,12 @@ the documents.
 a functional ECO on release 1.0's routed database (`make eco-scan-out`,
 `runs/20_scan_out_eco.rst`). On a copy of the build of release 1.0's
 release run, the ECO added its 8 gates, moved and removed no cell and
-routed 17 nets again, and `signoff run signoff/trento_cse_scan_out.toml`
-gave **SIGNOFF PASS** for trento_cse-scan_out (29 passed, [frozen] from
-release 1.0's final database). That is a scratch run, not a `make signoff`
-from a clean checkout, so release 1.1 is not declared yet.
+routed 17 nets again, and `make signoff` on that build gave **SIGNOFF
+PASS** for trento_cse (29 passed) and for trento_cse-scan_out (30 passed,
+[frozen] from release 1.0's final database), with every own check and both
+hand-offs read back. That build had release 1.0 in it already, so this is
+not a `make signoff` from a clean checkout, and release 1.1 is not
+declared yet.
 
 What is closed: setup and hold at every corner in both modes, slew and
 capacitance, the clock targets (insertion near 300 ps, every port register
@@ -184,11 +186,11 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- Release 1.1 is signed off only on a scratch run: the ECO on a copy of
-  the build of release 1.0's release run (record 20). The release run of
-  `make signoff` from a clean checkout, which builds and signs off both
-  releases, is still to run; it is expected to take about five hours on 8
-  threads.
+- Release 1.1 is signed off only on a scratch run: `make signoff` on a
+  copy of the build of release 1.0's release run, where only the ECO and
+  what follows it ran (73 minutes, record 20). The release run from a clean
+  checkout, which builds and signs off both releases, is still to run; it
+  should take about 4 h 40 min on 8 threads.
 - The ECO's detailed route works over the whole block, so its 17 nets take
   23 minutes and 34 GB, and it can't run beside a sign-off (13 GB) on this
   machine. A first try beside one was ended by the kernel at 32 GB.
