@@ -289,6 +289,17 @@ release 1.0's tables it stopped, which is its bad input seen once). The
 patched SDC writer puts the matching comment at the ``scan_out`` budgets of
 each mode.
 
+``make eco-handoff-faults`` on the views of the ``make signoff`` run below
+caught all eight planted faults of release 1.0's hand-off, and the LEF
+comparison failed on the planted LEF with one pin moved::
+
+    handoff faults: 8 of 8 caught
+    17c17
+    <         RECT  46.176 188.23 46.2 188.73 ;
+    ---
+    >         RECT  47.176 188.23 47.2 188.73 ;
+    LEF comparison: CAUGHT the LEF with a pin moved
+
 The make targets
 ----------------
 
@@ -343,11 +354,18 @@ ECO's DEF is again byte-equal to the first run's.
 With release 1.0's flow through its ECO round, 3 h 28 min in record 19's
 release run, a run from a clean checkout would take about 4 h 40 min.
 
+``signoff run signoff/trento_cse_scan_out.toml --release`` on the results
+of that run (21:17 to 21:36 UTC) gave the same verdict under the release
+bars::
+
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS trento_cse-scan_out: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Not run
 -------
 
 ``make signoff`` from a clean checkout, which is the release run of
-release 1.1, has not run, so release 1.1 is not declared, and ``signoff
-run signoff/trento_cse_scan_out.toml --release`` has not run either. The
+release 1.1, has not run, so release 1.1 is not declared, and the
+``--release`` run above is on scratch results, not on a release run's. The
 ECO's route still works over the whole block (23 minutes and 34 GB for 17
 nets), which is why nothing heavy runs beside it.

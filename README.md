@@ -32,7 +32,9 @@ release run, the ECO added its 8 gates, moved and removed no cell and
 routed 17 nets again, and `make signoff` on that build gave **SIGNOFF
 PASS** for trento_cse (29 passed) and for trento_cse-scan_out (30 passed,
 [frozen] from release 1.0's final database), with every own check and both
-hand-offs read back. That build had release 1.0 in it already, so this is
+hand-offs read back; `signoff run signoff/trento_cse_scan_out.toml
+--release` on those results passed too. That build had release 1.0 in it
+already, so this is
 not a `make signoff` from a clean checkout, and release 1.1 is not
 declared yet.
 
@@ -86,7 +88,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/trento_cse.toml
---only lock,design,bench,coverage,mutants`, the four-state reset check in
+--only lock,design,bench,coverage,mutants`, the same for release 1.1's
+configuration (`--only lock,design,bench`) on fresh copies patched by
+`make eco-sources`, the four-state reset check in
 Icarus, the formal check of the event counters with its planted fault, the flow through global placement (which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, and the
