@@ -36,8 +36,8 @@ The gates sit in the top row right beside their port buffers, in sites
 that only fill covered (eight ``DECAPx4`` to ``DECAPx10`` cells are taken
 out and the leftover sites filled again after routing). No other cell
 moves. ``eco/scan_out.tcl`` finds the port buffers, the chain ends and the
-free sites by query and fails if a site beside a buffer holds a tap or a
-logic cell.
+free sites by query, right of the buffer first, and fails if neither side
+of a buffer has such sites.
 
 The ``scan_en`` branch is found by walking the enable's tree of plain
 buffers from the port and taking the buffer nearest to the gates:
@@ -76,7 +76,8 @@ From ``logs/eco_route.log`` (8 threads)::
 
 No pin lost its access, so the route ran in one session. The detailed
 router's passes still cover the whole block, which is why 17 nets take
-22 minutes and 34 GB, as the 829 nets of release 1.0's round did. A first
+22 minutes and 34 GB, close to the 30 minutes and 33.5 GB that the 829
+nets of record 16's ECO round took. A first
 attempt of the same session beside a sign-off run was ended by the kernel
 at 32 GB (signal 9), so the ECO does not route beside a sign-off.
 
@@ -201,9 +202,9 @@ every other one (``make eco-four-state-base``, 10 min)::
    :header-rows: 1
 
    * - Part of the run
-     - Samples
-     - Release 1.0 netlist, unknown / at 1
-     - ECO netlist, unknown / at 1
+     - Samples of all 8 bits
+     - Release 1.0 netlist, bits unknown / at 1
+     - ECO netlist, bits unknown / at 1
    * - After the reset of both domains (from 43.7 ns)
      - 4,501
      - 3,422 / 29,159
