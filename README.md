@@ -21,8 +21,9 @@ rebuilt, levels, faults). Every own check passed on its final database, and
 the hand-off views were built from it and all 17 read back. `signoff run
 signoff/trento_cse.toml --release` on the same results gave SIGNOFF PASS
 as well.
-Commits after 5ce5dc9 change only where the ECO recipe writes its stamp and
-the documents.
+Release 1.0's RTL, constraints and flow scripts have not changed since.
+Later commits move the ECO recipe's stamp to its own file (73c738c) and add
+release 1.1 beside release 1.0.
 
 **Release 1.1, in progress.** Release 1.1 gates every `scan_out` bit with
 `scan_en` in the layout of release 1.0, so the pins are 0 outside shift, as
@@ -34,9 +35,8 @@ PASS** for trento_cse (29 passed) and for trento_cse-scan_out (30 passed,
 [frozen] from release 1.0's final database), with every own check and both
 hand-offs read back; `signoff run signoff/trento_cse_scan_out.toml
 --release` on those results passed too. That build had release 1.0 in it
-already, so this is
-not a `make signoff` from a clean checkout, and release 1.1 is not
-declared yet.
+already, so this is not a `make signoff` from a clean checkout, and
+release 1.1 is not declared yet.
 
 What is closed: setup and hold at every corner in both modes, slew and
 capacitance, the clock targets (insertion near 300 ps, every port register
