@@ -273,11 +273,15 @@ $(HANDOFF_FAULTS)/model.fault: $(HANDOFF)/trento_cse_SS.lib $(HANDOFF_WORK)/flat
 	  --expect "beyond $(HANDOFF_MODEL_BOUND_PS) ps" -- $(call HANDOFF_MODEL_CHECK,SS,$(HANDOFF_FAULTS)/model_slow_SS.txt)
 
 # Figures of a finished build for the integration notes, which include the
-# fragment. RUN names the run that made the build, as the notes cite it.
+# fragment. RUN names the run that made the build, as the notes cite it, and
+# INTEGRATION_RELEASE whose database, sign-off, checks and hand-off are read
+# (1.1: the ECO's, in the same build folder).
 BUILD ?= build
+INTEGRATION_RELEASE ?= 1.0
 INTEGRATION_FIGURES := doc/integration_figures.inc
 
 .PHONY: integration-figures
 integration-figures:
 	@test -n "$(RUN)" || { echo 'give RUN="release run of COMMIT (run record *TITLE*)"'; exit 1; }
-	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" --out $(INTEGRATION_FIGURES)
+	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" --release $(INTEGRATION_RELEASE) \
+	  --out $(INTEGRATION_FIGURES)
