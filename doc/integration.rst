@@ -342,7 +342,10 @@ too.
 The figures in this section, except those of the planted faults, are
 written by ``make integration-figures`` from the build's ``handoff`` and
 ``handoff_work`` folders, with the other generated tables of these notes,
-so each names the run that made it. The generator holds the manifest to the
+so each names the run that made it. These notes hold release 1.1's figures
+(``make integration-figures INTEGRATION_RELEASE=1.1``), read from the ECO's
+database, sign-off, checks and hand-off in ``build/eco_scan_out`` and
+``build/signoff/trento_cse_scan_out``. The generator holds the manifest to the
 files it lists and to each read-back's own verdict, and the clock means of
 the hand-off SDCs to sign-off's report, which names the database.
 
@@ -524,9 +527,12 @@ Planted faults
 ``make handoff-faults`` plants one fault in a copy of each view, runs the
 view's own read-back on it, and fails unless every read-back fails with the
 expected message. ``make signoff`` does not run it, so its figures are not
-generated. They come from ``make handoff-faults`` on the hand-off of the
-release run of 5ce5dc9 (run record *The ECO route in a new session after
-DRT-1231, and the release run of 5ce5dc9*), where all eight were caught.
+generated. They come from ``make eco-handoff-faults`` on release 1.1's
+hand-off of the release run of 6020a72 (run record *The release run of
+release 1.1 (6020a72)*), where all eight were caught, and where the
+comparison of release 1.1's LEF with release 1.0's failed on the planted LEF
+as well. Release 1.0's ``make handoff-faults`` in its own release run caught
+the same eight, on 5,172 and 5,168 slacks.
 
 .. list-table::
    :header-rows: 1
@@ -545,11 +551,11 @@ DRT-1231, and the release run of 5ce5dc9*), where all eight were caught.
    * - Bump map with one bump moved 5 um
      - the bump table in these notes differs
    * - Functional SS SDC with one input budget 5 ps late
-     - 596 of 5,172 slacks beyond 0.01 ps, worst -5.001 ps
+     - 596 of 5,156 slacks beyond 0.01 ps, worst -5.001 ps
    * - Shift SS SDC built with the kit's sequential views
      - core_clk mean 302.68 ps against sign-off's 295.32 ps
    * - SS model with one setup check 2 ps larger (``ahb_hready``)
-     - 1 of 5,168 slacks beyond 1.0 ps, worst -2.000 ps
+     - 1 of 5,152 slacks beyond 1.0 ps, worst -2.000 ps
 
 The shift SDC built with the kit's views misses sign-off's mean because
 the kit's enabled arc of the clock gates carries a condition on the test
@@ -656,8 +662,9 @@ Known limits
 ------------
 
 The block is signed off: sign-off's verdict on the build behind these notes,
-the release run of 5ce5dc9, is SIGNOFF PASS, and so is ``signoff run
---release`` on the same results. Any item that did not pass would be
+release 1.1 in the release run of 6020a72, is SIGNOFF PASS for
+trento_cse-scan_out, and so is ``signoff run --release`` on the same
+results. Release 1.0 in the same run is SIGNOFF PASS as well. Any item that did not pass would be
 listed below in sign-off's own words, together with the slew bar of the
 project's clock-tree check.
 
@@ -667,8 +674,9 @@ project's clock-tree check.
 
 Beyond those, the release has these limits.
 
-- The pass-through side inputs hold the least hold slack, +2.0 ps at FF at
-  ``pt_in_side[55]`` (+8.3 ps at SS), since their registers hang on the
+- The pass-through side inputs hold the least hold slack, +2.1 ps at FF at
+  ``pt_in_side[55]`` (+10.4 ps at SS, at ``pt_in_side[60]``; release 1.0:
+  +2.0 and +8.3 ps), since their registers hang on the
   latest branch of the clock tree: the port registers lie up to 38.4 ps
   from the mean clock arrival at SS, inside the 45.45 ps bar but over the
   35 ps aim. A top that delivers these inputs earlier than the SDC's

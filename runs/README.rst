@@ -348,6 +348,22 @@ are estimates.
      -
      - 0
      - 9,916 cells
+   * - `The release run of release 1.1 (6020a72) <21_release_run.rst>`_, release 1.0 in it
+     - SIGNOFF PASS, 29 passed; own checks passed; hand-off 17 of 17 read back; final DEF byte-equal to record 19's
+     - +8.3 (func, SS)
+     - 0
+     - +2.0 (FF), +8.3 (SS)
+     - 0 (ECO)
+     - 0
+     - 9,915 cells
+   * - `The release run of release 1.1 (6020a72) <21_release_run.rst>`_, release 1.1 in it
+     - SIGNOFF PASS for trento_cse-scan_out, 30 passed, [frozen] 0 changes, 8 cells added, 17 nets routed again; own checks passed; hand-off 17 of 17 read back; ``--release`` PASS
+     - +8.3 (func, SS)
+     - 0
+     - +2.1 (FF), +10.4 (SS)
+     - 0 (ECO)
+     - 0
+     - 9,916 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
@@ -360,4 +376,6 @@ were recorded on the build of the release run of 5ce5dc9 (run record *The
 ECO route in a new session after DRT-1231, and the release run of
 5ce5dc9*), and those of trento_cse-scan_out on the ECO's first run on that
 build (run record *The scan_out ECO of release 1.1 on release 1.0's routed
-database*).
+database*). ``--record`` of both configurations on the results of the
+release run of 6020a72 (run record *The release run of release 1.1
+(6020a72)*) wrote the same file again, byte for byte.

@@ -11,7 +11,33 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of the release run of 5ce5dc9, cells in grey and the eight SRAMs named](runs/19_final.png)
+![Routed trento_cse of release 1.1's release run, cells in grey, the eight SRAMs named and the eight scan_out gates marked](runs/21_eco.png)
+
+**Release 1.1, at commit 6020a72.** `make signoff` from a clean clone of
+6020a72, with an empty build folder, ran uninterrupted on 8 threads from
+22:16 to 01:42 UTC (3 h 26 min, `runs/21_release_run.rst`). It built release
+1.0's database and signed it off (SIGNOFF PASS for trento_cse, 29 passed),
+ran the `scan_out` ECO on that database (8 gates added, no cell moved or
+removed, 17 nets routed again) and signed the ECO's database off with its
+own configuration: **SIGNOFF PASS** for trento_cse-scan_out, 30 checks
+passed and four not applicable (antenna, rebuilt, levels, faults), with
+[frozen] from release 1.0's final database showing 0 changes to ports,
+pins, pin order, outline, placement, clock tree and layers M8 and M9.
+Every own check of both releases passed. The four-state run passed on the
+ECO's final netlist, with every `scan_out` bit known and 0 outside shift
+from the first cycle after each reset, and failed on release 1.0's at that
+check alone. Both hand-offs were built and all 17 views of each read back,
+and the ECO's LEF abstract is byte-equal to release 1.0's. `signoff run
+signoff/trento_cse_scan_out.toml --release` on the same results gave
+SIGNOFF PASS as well (30 passed).
+
+In release 1.1 every `scan_out` bit passes an AND2 gate with `scan_en`,
+added to the layout of release 1.0 as a functional ECO (`make
+eco-scan-out`, `runs/20_scan_out_eco.rst`), so the pins are 0 outside
+shift and carry the chains, at the polarity of `reports/scan_chains.txt`,
+in shift. Nothing else changed: release 1.0's RTL, constraints and flow
+scripts are as they were at 5ce5dc9, and its final DEF and netlist
+rebuild byte-equal to those of its own release run (record 21).
 
 **Release 1.0, at commit 5ce5dc9.** `make signoff` from a clean clone of
 5ce5dc9, with an empty build folder, ran uninterrupted on 8 threads from
@@ -20,66 +46,57 @@ trento_cse, 29 checks passed and five not applicable (frozen, antenna,
 rebuilt, levels, faults). Every own check passed on its final database, and
 the hand-off views were built from it and all 17 read back. `signoff run
 signoff/trento_cse.toml --release` on the same results gave SIGNOFF PASS
-as well.
-Release 1.0's RTL, constraints and flow scripts have not changed since.
-Later commits move the ECO recipe's stamp to its own file (73c738c) and add
-release 1.1 beside release 1.0.
-
-**Release 1.1, in progress.** Release 1.1 gates every `scan_out` bit with
-`scan_en` in the layout of release 1.0, so the pins are 0 outside shift, as
-a functional ECO on release 1.0's routed database (`make eco-scan-out`,
-`runs/20_scan_out_eco.rst`). On a copy of the build of release 1.0's
-release run, the ECO added its 8 gates, moved and removed no cell and
-routed 17 nets again, and `make signoff` on that build gave **SIGNOFF
-PASS** for trento_cse (29 passed) and for trento_cse-scan_out (30 passed,
-[frozen] from release 1.0's final database), with every own check and both
-hand-offs read back; `signoff run signoff/trento_cse_scan_out.toml
---release` on those results passed too. That build had release 1.0 in it
-already, so this is not a `make signoff` from a clean checkout, and
-release 1.1 is not declared yet.
+as well. Later commits move the ECO recipe's stamp to its own file
+(73c738c) and add release 1.1 beside release 1.0.
 
 What is closed: setup and hold at every corner in both modes, slew and
 capacitance, the clock targets (insertion near 300 ps, every port register
 within 45.45 ps of the mean, clock-pin slew), IR drop, DRC and LVS, the
-outline, the bench's rates and latency, coverage and mutants. What stays
-open is listed under "Open items"; the main ones are the ECO route's lost
-first session on DRT-1231 (about 18 minutes), the port-register spread of
-38.4 ps against the 35 ps aim, the thin hold slack of the pass-through side
-inputs (+2.0 ps at FF), and the typical-only SRAM views, on which every
+outline, the bench's rates and latency, coverage and mutants, and in
+release 1.1 `scan_out` at 0 outside shift. What stays open is listed under
+"Open items"; the main ones are the ECO route's lost first session on
+DRT-1231 (12 minutes in record 21), the port-register spread of 38.4 ps
+against the 35 ps aim, the thin hold slack of the pass-through side inputs
+(+2.1 ps at FF), the ECO's detailed route over the whole block (23 minutes
+and 34 GB for 17 nets), and the typical-only SRAM views, on which every
 SRAM timing and power figure rests.
 
 ## Targets and results
 
-Figures come from the release run of 5ce5dc9 (`runs/19_release_run.rst`):
-its `signoff run` of the final database and GDS, and the own checks of the
-same run. Timing is on sign-off's extraction with the SDC's 5% OCV derates
-and uncertainty, and rests on the typical-only fakeram views derated by
-10%. SRAM power is the specification's estimate, so power and IR drop are
-estimates too.
+Figures come from the release run of 6020a72 (`runs/21_release_run.rst`):
+the `signoff run` of each release's final database and GDS in it, and the
+own checks of the same run. Release 1.0's figures there equal those of its
+own release run (record 19). Timing is on sign-off's extraction with the
+SDC's 5% OCV derates and uncertainty, and rests on the typical-only fakeram
+views derated by 10%. SRAM power is the specification's estimate, so power
+and IR drop are estimates too.
 
-| Target | Limit | Result | From |
-|---|---|---|---|
-| Setup, func | 0 ps | +8.3 ps at SS, +139.0 at TT, +190.4 at FF | sign-off run |
-| Hold, func and shift | 0 ps | +8.3 ps at SS, +6.3 at TT, +2.0 at FF (worst at `pt_in_side[57]` and `pt_in_side[55]` into the pass-through side registers) | sign-off run |
-| Setup, shift | 0 ps | +531.9 ps at SS | sign-off run |
-| Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 295.3 ps (222.8 at TT, 182.1 at FF) | sign-off run, `make check-clock-tree` |
-| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 38.4 ps at SS, 31.3 at TT, 27.2 at FF | sign-off run, `make check-clock-tree` |
-| Clock-pin slew at TT | 60 ps at every pin of the tree | 51.0 ps | sign-off run, `make check-clock-tree` |
-| Slew and capacitance | Liberty's | met at every corner in both modes | sign-off run |
-| Buffer at each port that switches | every port | met | sign-off run |
-| Static IR drop | 2.4% at the workload's power | 1.03% VDD, 0.92% VSS at 48.21 mW | sign-off run |
-| Static IR drop at 1.25 x the workload's power | 3% | 1.32% VDD, 1.16% VSS at 60.26 mW (27.50 mW of it the SRAM estimate) | `make check-ir` |
-| DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the rules that stock blocks break; LVS clean | sign-off run |
-| SLVT share of instances | 25% | 0.94% (656 of 69,541) | `make check-cells` |
-| Scan chains | every chain shifts | 8 of 8 chains shift clean (1,792 or 1,793 flops on core_clk, 100 on fab_clk) | `make scan-shift` |
-| IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
-| IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
-| SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | sign-off run, bench run `latency` |
-| Cells | 100,000 (planned 50,000) | 69,541 placed (56,324 after synthesis) | sign-off run |
-| Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 56.0% routed; 245.1 x 188.7 um (46,259 um2), 1.299 to 1 | sign-off run |
-| Power at the workload | | 48.21 mW at TT, of which 22.1 mW the SRAM estimate | sign-off run |
-| Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off run |
+| Target | Limit | Release 1.1 | Release 1.0, where it differs | From |
+|---|---|---|---|---|
+| `scan_out` outside shift | 0, known, from the first cycle after each reset | 0 and known at all 9,620 samples of each bit, from the first cycle after the first reset, through traffic and a reset of each domain alone | not met: unknown after the first reset, and at 1 or toggling in every part | `make eco-four-state`, `make eco-four-state-base` |
+| Change to the released layout | planned: 8 cells added, none moved or removed, 17 nets routed again | 8 added, 0 moved, 0 removed, 0 resized, 17 routed again; [frozen] ports, pins, pin order, outline, placement, clock tree, M8 and M9: 0 changes | | sign-off run (trento_cse-scan_out) |
+| LEF abstract | every pin and obstruction as in release 1.0 | byte-equal to release 1.0's | | `make eco-handoff` |
+| Setup, func | 0 ps | +8.3 ps at SS, +139.0 at TT, +190.5 at FF | +190.4 at FF | sign-off run |
+| Hold, func and shift | 0 ps | +10.4 ps at SS, +6.3 at TT, +2.1 at FF (worst at `pt_in_side[60]` and `pt_in_side[55]` into the pass-through side registers) | +8.3 at SS (`pt_in_side[57]`), +2.0 at FF | sign-off run |
+| Setup, shift | 0 ps | +532.1 ps at SS | +531.9 | sign-off run |
+| Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 295.3 ps (222.8 at TT, 182.1 at FF) | | sign-off run, `make eco-check-clock-tree` |
+| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 38.4 ps at SS, 31.3 at TT, 27.2 at FF | | sign-off run, `make eco-check-clock-tree` |
+| Clock-pin slew at TT | 60 ps at every pin of the tree | 51.0 ps | | sign-off run, `make eco-check-clock-tree` |
+| Slew and capacitance | Liberty's | met at every corner in both modes | | sign-off run |
+| Buffer at each port that switches | every port | met | | sign-off run |
+| Static IR drop | 2.4% at the workload's power | 1.03% VDD, 0.92% VSS at 48.21 mW | | sign-off run |
+| Static IR drop at 1.25 x the workload's power | 3% | 1.32% VDD, 1.16% VSS at 60.26 mW (27.50 mW of it the SRAM estimate) | | `make eco-check-ir` |
+| DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the rules that stock blocks break; LVS clean | | sign-off run |
+| SLVT share of instances | 25% | 0.94% (656 of 69,549) | 0.94% (656 of 69,541) | `make eco-check-cells` |
+| Scan chains | every chain shifts | 8 of 8 chains shift clean (1,792 or 1,793 flops on core_clk, 100 on fab_clk) | | `make eco-scan-shift` |
+| IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | | sign-off run, bench run `workload` |
+| IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | | sign-off run, bench run `workload` |
+| SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | | sign-off run, bench run `latency` |
+| Cells | 100,000 (planned 50,000) | 69,549 placed (56,324 after synthesis) | 69,541 placed | sign-off run |
+| Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 56.0% routed; 245.1 x 188.7 um (46,259 um2), 1.299 to 1 | | sign-off run |
+| Power at the workload | | 48.21 mW at TT, of which 22.1 mW the SRAM estimate | | sign-off run |
+| Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | | sign-off run |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | | sign-off run |
 
 ## Building and testing
 
@@ -137,7 +154,18 @@ own checks of both releases beside their hand-offs. Each branch logs to
 | `eco-signoff-command` | `signoff run signoff/trento_cse_scan_out.toml`, with the same limits, the patched bench, a [frozen] table from release 1.0's final database and goals for the cells and nets that the change may touch |
 | `eco-own-checks` | Scan shift, cells, clock tree and IR on the ECO's database, and the patched four-state run, which must pass on the ECO's netlist (`eco-four-state`) and fail on release 1.0's at the `scan_out` check alone (`eco-four-state-base`) |
 | `eco-handoff` | The hand-off views of the ECO's database, read back as release 1.0's, with its LEF abstract held to release 1.0's |
-| `eco-slack-moves`, `eco-picture` | Endpoint slacks that moved against release 1.0, and the pictures of the run record | The release run
+| `eco-slack-moves`, `eco-picture` | Endpoint slacks that moved against release 1.0, and the pictures of the run record |
+
+The release run of release 1.1 (record 21, 6020a72) took 3 h 26 min on 8
+threads from a clean clone, 22:16 to 01:42 UTC, with nothing else running:
+release 1.0 to its final database 2 h 11 min (global route with its
+repairs 35 minutes, detailed route 42 minutes at a peak of 32.5 GB, the ECO
+round 37 minutes, 12 of them in the first routing session lost to
+DRT-1231), release 1.1's ECO 23 minutes at 34.4 GB, both sign-offs side by
+side 22 minutes, and the own checks of both beside both hand-offs 30
+minutes.
+
+The release run
 of record 19 (5ce5dc9) took 4 h 27 min on 8 threads from a clean clone,
 07:52 to 12:20 UTC: global route with its repairs 68 minutes, detailed
 route 58 minutes at a peak of 32.4 GB, the ECO round 53 minutes (its first
@@ -190,11 +218,6 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- Release 1.1 is signed off only on a scratch run: `make signoff` on a
-  copy of the build of release 1.0's release run, where only the ECO and
-  what follows it ran (73 minutes, record 20). The release run from a clean
-  checkout, which builds and signs off both releases, is still to run; it
-  should take about 4 h 40 min on 8 threads.
 - The ECO's detailed route works over the whole block, so its 17 nets take
   23 minutes and 34 GB, and it can't run beside a sign-off (13 GB) on this
   machine. A first try beside one was ended by the kernel at 32 GB.
@@ -213,19 +236,16 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   finish stage's cells at the same places, less the fill). The route
   then runs again as a new session from the round's database with that
   pin's net (`net7687`) without wires, which routes clean in two passes.
-  The stopped first session costs about 18 minutes (1,068 s, record 19).
+  The stopped first session costs 12 to 18 minutes (738 s in record 21,
+  1,068 s in record 19, with other runs beside it).
   Before 5ce5dc9 the route ran again in the same session, and there it
   kept the stopped call's shorts over the half-open ways through all 64
   passes (records 17 and 18); why the pin loses its access is not known.
-- `runs/signoff.csv` holds release 1.0's figures recorded with `--record`
-  on the build of record 19's release run, and release 1.1's recorded on
-  the ECO's scratch run of record 20. A release run of release 1.1 has not
-  been judged against them yet.
 - The ECO round's detailed route runs its passes over the whole block, so
   even 10 nets take 30 minutes and 33 GB.
-- Global route takes 46 minutes (record 17) to 68 minutes (record 19,
-  with other runs beside it for most of the stage), most of it hold repair
-  at a 15 ps margin (654 buffers).
+- Global route takes 35 minutes alone (record 21) and up to 68 minutes
+  with other runs beside it (record 19), most of it hold repair at a 15 ps
+  margin (654 buffers).
 - The ECO round's global route charges the kept wires (record 16), but its
   zero overflow says nothing about crowding inside a GCell.
 - The port registers lie up to 38.4 ps from the mean clock arrival at SS,
