@@ -230,6 +230,8 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 - The stream writes the date into the GDS, so two streams of one DEF differ
   in 292 header bytes; runs are compared on their DEF.
 
+Release 1.0's items, in the base flow that release 1.1 leaves as it is:
+
 - The ECO round's route stops once on DRT-1231 at a flop pin that the
   round does not change (`u_parser.g_stage[2].held[724]/SE`, at
   (143.4, 36.7) um; within 1 um of it the round's database holds the
