@@ -16,6 +16,7 @@ module cse_halfopen
   input  resolved_t                resolved_data,
   input  logic                     resolved_valid,
   output logic                     resolved_ready,
+  input  logic                     resolved_next,
 
   // Register file
   input  logic [31:0]              tick_count,
@@ -163,8 +164,15 @@ module cse_halfopen
   // Read issue.
   // A read may go when no write uses the ways, when the decision queue will
   // have room for its result, and when no operation still in the compare
-  // cycle or the queue holds the same set. Segments go before the scrubber.
+  // cycle or the queue holds the same set.
+  //
+  // A scrub holds its set for two cycles after its read and may write in the
+  // second, so it only issues when no segment can meet it there: none waits
+  // in the slots, none is offered or being resolved (resolved_next), and none
+  // sits in the compare cycle or the queue, where a stalled one would keep the
+  // scrub ahead of the segments behind it.
   logic                table_write;
+  logic                read_ready;
   logic                read_issue;
   logic                scrub_issue;
   // Only the class, set and fingerprint of the next segment are read here
@@ -174,6 +182,7 @@ module cse_halfopen
   logic [HO_SET_W-1:0] read_set;
   logic                set_pending;
   logic                queue_room;
+  logic                segment_near;
 
   assign issue_segment = slot[slot_issue];
   assign read_set = (slot_waiting != 2'd0) ? issue_segment.set : scrub_set;
@@ -181,10 +190,14 @@ module cse_halfopen
                      | (decision_valid[0] & (head.set == read_set))
                      | (decision_valid[1] & (behind.set == read_set));
   assign queue_room = (decision_count + 2'(compare_valid) - 2'(fire)) <= 2'd1;
-  assign read_issue = ~clearing & queue_room & ~table_write & ~set_pending
-                    & ((slot_waiting != 2'd0) | (scrub_left != 9'd0));
-  assign segment_issue = read_issue & (slot_waiting != 2'd0);
-  assign scrub_issue = read_issue & (slot_waiting == 2'd0);
+  assign read_ready = ~clearing & queue_room & ~table_write & ~set_pending;
+  assign segment_near = resolved_valid | resolved_next
+                      | (compare_valid & ~compare_scrub)
+                      | (decision_valid[0] & ~head.scrub & ~fire)
+                      | (decision_valid[1] & ~behind.scrub);
+  assign segment_issue = read_ready & (slot_waiting != 2'd0);
+  assign scrub_issue = read_ready & (slot_waiting == 2'd0) & (scrub_left != 9'd0) & ~segment_near;
+  assign read_issue = segment_issue | scrub_issue;
 
   always_ff @(posedge clk) begin
     if (rst) begin

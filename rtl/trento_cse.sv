@@ -261,6 +261,7 @@ module trento_cse
     .resolved_data     (resolved_data),
     .resolved_valid    (resolved_valid),
     .resolved_ready    (resolved_ready),
+    .resolved_next     (|engine_take),
     .tick_count        (tick_count),
     .max_age           (max_age),
     .flood_high        (flood_high),
