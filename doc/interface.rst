@@ -310,6 +310,7 @@ these holds:
   beat that has a second;
 - ``tlast`` is low on the second beat (every further beat up to ``tlast`` is
   then discarded with it);
+- a header of 64 bytes or fewer, addresses included, comes in two beats;
 - an option other than End of Option List (kind 0) and No-Operation (kind 1) has
   a length byte below 2, or runs past the end of the header;
 - an MSS (kind 2), window scale (kind 3), SACK-permitted (kind 4) or
@@ -444,13 +445,16 @@ tick in which it expired. A shorter tick cuts the walk short and the rest of
 the sets wait for a later walk. The walk compares with ``MAX_AGE`` as it is
 when it reaches each set, so a lowered ``MAX_AGE`` retires entries in the sets
 that the running walk has not yet reached, and in the others at the next
-tick's walk. While ``TICK_PERIOD`` is 0 the scrubber does not walk.
+tick's walk. While ``TICK_PERIOD`` is 0 no walk starts, and a walk under way
+runs to its end.
 
 Where operations meet on one set
-  Two operations on one set take effect in the order their hashes finished. A
-  read of a set with a write still pending waits for that write, so two SYNs of
-  one set never take the same way, and an ACK always sees the entry of a SYN
-  that finished before it.
+  Two operations on one set take effect in the order in which the result stage
+  takes their hashes. That is the order in which they finished, except that
+  hashes held while the back end is stopped are taken round-robin, so their
+  order is free. A read of a set with a write still pending waits for that
+  write, so two SYNs of one set never take the same way, and an ACK always sees
+  the entry of a SYN taken before it.
 
 SYN-ACK descriptor
 ------------------
@@ -584,7 +588,8 @@ accesses (``ahb_hsize`` = 2, aligned) to mapped addresses are served. Any other
 access, and every access while the core domain is in reset, gets a two-cycle
 ERROR response and has no effect. Writes to read-only registers are ignored
 with an OKAY response. Every access takes several fabric cycles
-(``ahb_hreadyout`` low) because it crosses into the core domain.
+(``ahb_hreadyout`` low) because it crosses into the core domain. Registers can
+be read and written during the init sequence.
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +613,7 @@ with an OKAY response. Every access takes several fabric cycles
      - ``TICK_PERIOD``
      - RW
      - 0
-     - Tick period in units of 64 core cycles. 0 stops the tick count
+     - ``[31:0]`` tick period in units of 64 core cycles. 0 stops the tick count
    * - 0x00C
      - ``TICK_COUNT``
      - RO
@@ -700,7 +705,7 @@ with an OKAY response. Every access takes several fabric cycles
      - Half-open entries stored
    * - 0x128
      - ``HO_SET_FULL``
-     - SYNs not stored because their set was full
+     - SYNs not stored because their set was full, outside flood
    * - 0x12C
      - ``HO_FLOOD_SKIP``
      - SYNs not stored because of flood
@@ -750,7 +755,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - Two operations on one half-open set
-     - In the order their hashes finished (see the half-open table)
+     - In the order the result stage takes them (see the half-open table)
    * - A pop and a return of an ID in one cycle
      - Both take effect. A returned ID goes behind every ID already in the ring
    * - A return into a full ring
@@ -785,5 +790,7 @@ A fabric reset alone aborts the register access in flight and leaves the core
 domain running. A write that a fabric reset cuts off leaves either the old or
 the new value. The AHB master must be reset by ``fab_rst_n`` too, and hold its
 data phase until the reset takes effect here, two fabric cycles after the pin
-falls. ``ahb_hreadyout`` is high and no transfer is sampled while the
-fabric domain is in reset.
+falls. After ``fab_rst_n`` rises, the master must start no transfer whose
+address phase ends before the third rising edge of ``fab_clk``. That edge is
+the first at which this slave samples one. ``ahb_hreadyout`` is high and no
+transfer is sampled while the fabric domain is in reset.

@@ -293,7 +293,7 @@ for a stored SYN, or an invalidate for an ACK that hit and was granted an ID.
 Under full load that is about 55% of the table's cycles. A read of a set that
 an earlier operation has read and not yet written waits until that write is
 done, so two SYNs of one set never take the same way and an ACK always sees
-the entry of a SYN that finished before it.
+the entry of a SYN that the result stage took before it.
 
 The scrubber walks the sets in idle table cycles, reads each one and
 invalidates its expired entries, so the occupancy count that drives flood mode
@@ -387,8 +387,8 @@ the tick count, the counters and every register, and then runs the init
 sequencer. Control state, output port registers and every register that takes
 a reset are cleared by the synchronized reset, and a clock gate in front of
 such a register has the reset in its enable, so it is cleared even while its
-clock would otherwise be off. ``synack_tdata``, ``ctx_data`` and
-``ahb_hrdata`` read 0 after reset. Wide data registers whose every read is
+clock would otherwise be off. ``synack_tdata`` and ``ctx_data`` read 0 after a
+core reset, and ``ahb_hrdata`` after a fabric reset. Wide data registers whose every read is
 qualified by a valid bit, count or state that the reset clears take no reset,
 to save about 9,000 gates. They are listed below. The pass-through takes no reset and keeps flowing. While the core
 reset is seen in the fabric domain, the AHB slave answers every register access

@@ -1,8 +1,8 @@
 """Transaction-level model of trento_cse at its ports and registers.
 
 Events take effect in the order of the calls, so segments must be given in the
-order their hashes finish, which for mixed IPv4 and IPv6 traffic is not the
-order in which they arrived.
+order in which the result stage takes their hashes, which for mixed IPv4 and
+IPv6 traffic is not the order in which they arrived.
 """
 
 from dataclasses import dataclass, field
