@@ -29,6 +29,11 @@ proc scan_loads {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set inverts [scan_repeater_inverts [[$inst getMaster] getName]]
+
+      # Each scan_out gate passes its chain on at A while scan_en is high
+      if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set inverts 0
+      }
       if {$inverts >= 0} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {

@@ -228,8 +228,41 @@ proc stitch_chain {chain units} {
       }
     }
   }
-  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+
+  # The chain leaves through an AND2 with scan_en, so that scan_out is 0
+  # outside shift. The gate starts at its pin, and the clock tree stage
+  # buffers the port and legalizes both.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set master [[ord::get_db] findMaster $::scan_out_gate_cell]
+  set gate [odb::dbInst_create $block $master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $::scan_enable
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
+
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
+
+# The scan_out gates take scan_en behind its first buffer, if it has one
+set scan_out_gate_cell AND2x2_ASAP7_75t_L
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal] && [scan_repeater_inverts [[[$iterm getInst] getMaster] getName]] == 0} {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set scan_enable [$output getNet]
+      }
+    }
+    break
+  }
+}
+puts "stitch: scan_out gates take scan_en from [$scan_enable getName]"
 
 # Regions of equal flop count, west to east, one a chain
 set report [open $out/reports/stitch.txt w]
