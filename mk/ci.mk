@@ -3,17 +3,13 @@
 SIGNOFF_CONFIG := signoff/trento_cse.toml
 CHECK_PYTHON = openroad -python -no_splash -exit
 
-.PHONY: picture ci test signoff-quick eco-signoff-quick signoff-early check-floorplan floorplan-fault sources sources-check
+.PHONY: picture ci test signoff-quick signoff-early check-floorplan floorplan-fault sources sources-check
 
 test:
 	python3 -m pytest -q tests
 
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/quick
-
-# Release 1.1's patches apply to fresh copies, and its patched bench passes on the RTL
-eco-signoff-quick: eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/eco_quick
 
 signoff-early: $(FLOW)/gplace.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/gplace.odb --out build/signoff/early
@@ -36,7 +32,6 @@ sources-check: $(FLOW)/pdn.odb
 ci:
 	$(MAKE) test
 	$(MAKE) signoff-quick
-	$(MAKE) eco-signoff-quick
 	$(MAKE) four-state
 	$(MAKE) formal-counter
 	$(MAKE) formal-counter-fault

@@ -24,9 +24,6 @@ HANDOFF_COMMON := $(HANDOFF_ODB) $(HANDOFF_VIEWS) $(HANDOFF_GATED) flow/handoff.
 HANDOFF_SDC_SOURCES := $(patsubst %,constraints/trento_cse_%.sdc,$(HANDOFF_MODES))
 PYTHON_EXE ?= python3
 
-# Model and SDC generators. Release 1.1's hand-off runs the ECO's patched copies.
-HANDOFF_SCRIPTS ?= scripts
-
 # Model against the flat block, per port slack: about a picosecond
 HANDOFF_MODEL_BOUND_PS := 1.0
 # Plain budgets against sign-off's reference-pin budgets: rounding only
@@ -129,8 +126,8 @@ $(HANDOFF_WORK)/boundary_%.txt: $(HANDOFF_WORK)/flat_func_%.txt
 
 # Standalone SDC of each mode and corner
 $(HANDOFF)/trento_cse_%.sdc: $(HANDOFF_WORK)/arrival_%.txt $(HANDOFF_SDC_SOURCES) $(HANDOFF_REPORT) \
-		$(HANDOFF_SCRIPTS)/handoff_sdc.py | $(HANDOFF)
-	python3 $(HANDOFF_SCRIPTS)/handoff_sdc.py --source constraints/trento_cse_$(firstword $(subst _, ,$*)).sdc \
+		scripts/handoff_sdc.py | $(HANDOFF)
+	python3 scripts/handoff_sdc.py --source constraints/trento_cse_$(firstword $(subst _, ,$*)).sdc \
 	  --mode $(firstword $(subst _, ,$*)) --corner $(lastword $(subst _, ,$*)) --arrivals $< \
 	  --report $(HANDOFF_REPORT) --out $@
 
@@ -153,8 +150,8 @@ $(HANDOFF_WORK)/trento_cse_%.sdc.readback: $(HANDOFF)/trento_cse_%.sdc $(HANDOFF
 # Timing model of each corner: trial arcs from the flat figures, read once on
 # the top level, then each arc moved by its pin's difference there
 $(HANDOFF_WORK)/trento_cse_%_trial.lib: $(HANDOFF_WORK)/boundary_%.txt $(HANDOFF)/trento_cse_func_%.sdc \
-		$(HANDOFF_SCRIPTS)/handoff_model.py
-	python3 $(HANDOFF_SCRIPTS)/handoff_model.py --boundary $< --sdc $(HANDOFF)/trento_cse_func_$*.sdc --corner $* \
+		scripts/handoff_model.py
+	python3 scripts/handoff_model.py --boundary $< --sdc $(HANDOFF)/trento_cse_func_$*.sdc --corner $* \
 	  --out $@
 
 $(HANDOFF_WORK)/trento_cse_top.v: $(HANDOFF)/trento_cse.v scripts/handoff_top.py
@@ -165,8 +162,8 @@ $(HANDOFF_WORK)/trial_%.txt: $(HANDOFF_WORK)/trento_cse_%_trial.lib $(HANDOFF)/t
 	$(call HANDOFF_MODEL_TOP,$<,$*,$(HANDOFF_WORK)/trial_slacks_$*.txt,$@,trial_$*)
 
 $(HANDOFF)/trento_cse_%.lib: $(HANDOFF_WORK)/boundary_%.txt $(HANDOFF_WORK)/trial_%.txt \
-		$(HANDOFF)/trento_cse_func_%.sdc $(HANDOFF_SCRIPTS)/handoff_model.py | $(HANDOFF)
-	python3 $(HANDOFF_SCRIPTS)/handoff_model.py --boundary $< --sdc $(HANDOFF)/trento_cse_func_$*.sdc --corner $* \
+		$(HANDOFF)/trento_cse_func_%.sdc scripts/handoff_model.py | $(HANDOFF)
+	python3 scripts/handoff_model.py --boundary $< --sdc $(HANDOFF)/trento_cse_func_$*.sdc --corner $* \
 	  --trial $(HANDOFF_WORK)/trial_$*.txt --out $@
 
 # The trial's own differences are kept as a note: they show how far the flat
@@ -252,11 +249,11 @@ $(HANDOFF_FAULTS)/sdc_func.fault: $(HANDOFF)/trento_cse_func_SS.sdc $(HANDOFF_WO
 # The shift SDC as the kit's own sequential views give it, whose mean leaves
 # out the gated registers
 $(HANDOFF_FAULTS)/sdc_shift.fault: $(HANDOFF_COMMON) $(HANDOFF_WORK)/flat_shift_SS.txt \
-		$(HANDOFF_WORK)/source_shift_SS.written.sdc $(HANDOFF_SCRIPTS)/handoff_sdc.py | $(HANDOFF_FAULTS)
+		$(HANDOFF_WORK)/source_shift_SS.written.sdc scripts/handoff_sdc.py | $(HANDOFF_FAULTS)
 	HANDOFF_WORK=$(HANDOFF_FAULTS) HANDOFF_GATED_VIEWS=$(VIEWS) HANDOFF_MODE=shift HANDOFF_CORNER=SS \
 	HANDOFF_SDC=constraints/trento_cse_shift.sdc HANDOFF_SLACKS=$(HANDOFF_FAULTS)/flat_kit_shift_SS.txt \
 	HANDOFF_BOUNDARY= $(call HANDOFF_SESSION,faults/flat_kit_shift_SS,handoff_flat)
-	python3 $(HANDOFF_SCRIPTS)/handoff_sdc.py --source constraints/trento_cse_shift.sdc --mode shift --corner SS \
+	python3 scripts/handoff_sdc.py --source constraints/trento_cse_shift.sdc --mode shift --corner SS \
 	  --arrivals $(HANDOFF_FAULTS)/arrival_shift_SS.txt --report $(HANDOFF_REPORT) --out $(HANDOFF_FAULTS)/kit_shift_SS.sdc
 	HANDOFF_MODE=shift HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_FAULTS)/kit_shift_SS.sdc \
 	HANDOFF_SLACKS=$(HANDOFF_FAULTS)/plain_kit_shift_SS.txt HANDOFF_BOUNDARY= \
@@ -273,15 +270,12 @@ $(HANDOFF_FAULTS)/model.fault: $(HANDOFF)/trento_cse_SS.lib $(HANDOFF_WORK)/flat
 	  --expect "beyond $(HANDOFF_MODEL_BOUND_PS) ps" -- $(call HANDOFF_MODEL_CHECK,SS,$(HANDOFF_FAULTS)/model_slow_SS.txt)
 
 # Figures of a finished build for the integration notes, which include the
-# fragment. RUN names the run that made the build, as the notes cite it, and
-# INTEGRATION_RELEASE whose database, sign-off, checks and hand-off are read
-# (1.1: the ECO's, in the same build folder).
+# fragment. RUN names the run that made the build, as the notes cite it.
 BUILD ?= build
-INTEGRATION_RELEASE ?= 1.0
 INTEGRATION_FIGURES := doc/integration_figures.inc
 
 .PHONY: integration-figures
 integration-figures:
 	@test -n "$(RUN)" || { echo 'give RUN="release run of COMMIT (run record *TITLE*)"'; exit 1; }
-	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" --release $(INTEGRATION_RELEASE) \
+	python3 scripts/integration_tables.py --build $(BUILD) --run "$(RUN)" \
 	  --out $(INTEGRATION_FIGURES)

@@ -15,45 +15,19 @@ OWN_CHECKS := scan-shift four-state-final check-cells check-clock-tree check-ir
 # A failed ECO round leaves the finish stage's database in place, which the
 # command and the checks then judge, and the target still fails. The own
 # checks start only once the command has ended, because the IR check takes
-# its power from the command's report of the same database.
-#
-# Release 1.1's ECO starts from release 1.0's final database and routes
-# alone, since its detailed route takes 34 GB. The two sign-offs (13 GB each)
-# then run side by side, and after them two chains: the own checks of
-# release 1.0 and then of release 1.1, since the IR check of each writes to
-# build/checks/ir, and release 1.0's hand-off and then release 1.1's, whose
-# LEF is held to release 1.0's. Each branch logs to build/logs, and the
-# target fails when either release fails.
+# its power from the command's report of the same database. The hand-off
+# runs beside them and logs to build/logs/handoff.log.
 SIGNOFF_LOGS := build/logs
 
 signoff: finish
-	mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/*.log; status=0; eco_status=0; \
+	mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) final || { echo "ECO stage failed: sign-off judges the finish stage's database"; status=1; }; \
-	$(MAKE) eco-scan-out > $(SIGNOFF_LOGS)/eco_scan_out.log 2>&1 || eco_status=1; \
-	tail -n 2 $(SIGNOFF_LOGS)/eco_scan_out.log; \
-	$(MAKE) signoff-command > $(SIGNOFF_LOGS)/signoff_1.0.log 2>&1 & base_signoff=$$!; \
-	if [ $$eco_status -eq 0 ]; then \
-	  $(MAKE) eco-signoff-command > $(SIGNOFF_LOGS)/signoff_1.1.log 2>&1 || eco_status=1; \
-	fi; \
-	wait $$base_signoff || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/signoff_1.0.log; \
-	[ -f $(SIGNOFF_LOGS)/signoff_1.1.log ] && tail -n 1 $(SIGNOFF_LOGS)/signoff_1.1.log; \
-	( $(MAKE) handoff > $(SIGNOFF_LOGS)/handoff_1.0.log 2>&1 || exit 1; \
-	  [ $$eco_status -eq 0 ] || exit 0; \
-	  $(MAKE) eco-handoff > $(SIGNOFF_LOGS)/handoff_1.1.log 2>&1 || exit 2 ) & handoffs=$$!; \
-	$(MAKE) own-checks > $(SIGNOFF_LOGS)/own_checks_1.0.log 2>&1 || status=1; \
-	if [ $$eco_status -eq 0 ]; then \
-	  $(MAKE) eco-own-checks > $(SIGNOFF_LOGS)/own_checks_1.1.log 2>&1 || eco_status=1; \
-	fi; \
-	handoff_status=0; wait $$handoffs || handoff_status=$$?; \
-	[ $$handoff_status -eq 1 ] && status=1; \
-	[ $$handoff_status -eq 2 ] && eco_status=1; \
-	for log in eco_scan_out signoff_1.0 signoff_1.1 own_checks_1.0 own_checks_1.1 handoff_1.0 handoff_1.1; do \
-	  if [ -f $(SIGNOFF_LOGS)/$$log.log ]; then echo "== $$log"; { grep -v "^make\[" $(SIGNOFF_LOGS)/$$log.log || true; } | tail -n 2; fi; \
-	done; \
-	echo "release 1.0: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
-	echo "release 1.1: $$([ $$eco_status -eq 0 ] && echo passed || echo failed)"; \
-	[ $$status -eq 0 ] && [ $$eco_status -eq 0 ]
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1 & handoff=$$!; \
+	$(MAKE) own-checks || status=1; \
+	wait $$handoff || { echo "hand-off failed, see $(SIGNOFF_LOGS)/handoff.log"; status=1; }; \
+	{ grep -v "^make\[" $(SIGNOFF_LOGS)/handoff.log || true; } | tail -n 2; \
+	exit $$status
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)

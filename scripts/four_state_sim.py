@@ -17,6 +17,7 @@ from scan_shift import CheckError as ChainReportError
 from scan_shift import read_chains
 
 BENCH = Path("tests/four_state_tb.sv")
+DESIGN = Path("design.json")
 CLOCK_GATE_MODEL = Path("tests/four_state_icg.v")
 PACKAGE = Path("rtl/cse_pkg.sv")
 CELL_MODELS = Path("/opt/orfs/flow/platforms/asap7/verilog/stdcell")
@@ -50,6 +51,13 @@ FAULTS = [
     ("rtl/cse_handoff.sv", "      beat_data <= '0;", None, "data output synack_tdata"),
     ("rtl/cse_regs.sv", "    .enable(rst | tick),", "    .enable(tick),", "register tick_count"),
 ]
+
+
+# Reasons in a netlist's verdict that come from scan_out outside shift, which
+# the run reports on a line of its own. A bit that was never judged, or a part
+# of the run that was not judged from its first cycle, counts with the other
+# checks.
+OUTSIDE_SHIFT = re.compile(r"scan_out\[\d+\] not 0 outside shift")
 
 
 class CheckError(Exception):
@@ -284,6 +292,21 @@ def show(name, lines):
         print(f"  {name}: {line}")
 
 
+# A netlist's verdict split into scan_out outside shift and every other check
+def netlist_failures(lines):
+    verdict = next(line for line in lines if line.split()[1:2] in (["PASS"], ["FAIL"]))
+    words = verdict.split(None, 2)
+    if words[1] == "PASS":
+        return [], []
+    text = words[2] if len(words) > 2 else ""
+    reasons = [reason.strip() for reason in text.split(",") if reason.strip()]
+    outside_shift = [reason for reason in reasons if OUTSIDE_SHIFT.fullmatch(reason)]
+    others = [reason for reason in reasons if not OUTSIDE_SHIFT.fullmatch(reason)]
+    if not reasons:
+        others = ["no reason given"]
+    return others, outside_shift
+
+
 def check_rtl(design, out, macros):
     files = [Path(f) for f in design["files"]]
     netlist = elaborate(design, files, out / "rtl", macros)
@@ -365,8 +388,8 @@ def main():
         for tool in TOOLS:
             if shutil.which(tool) is None:
                 raise CheckError(f"missing tool {tool}")
-        need_file("design.json")
-        design = json.loads(Path("design.json").read_text())
+        need_file(DESIGN)
+        design = json.loads(DESIGN.read_text())
         for path in [*design["files"], BENCH, CLOCK_GATE_MODEL, PACKAGE]:
             need_file(path)
         for netlist in args.netlists:
@@ -403,10 +426,20 @@ def main():
                 pending.append((number, netlist, clean, faults))
 
             for number, netlist, clean, faults in pending:
-                passed, lines = clean.result()
+                _, lines = clean.result()
                 show(f"netlist{number}", lines)
-                print(f"{'PASS' if passed else 'FAIL'}  netlist {netlist}")
-                results.append(passed)
+                others, outside_shift = netlist_failures(lines)
+                print(f"{'FAIL' if others else 'PASS'}  netlist {netlist}")
+                if outside_shift:
+                    bits = {}
+                    for reason in outside_shift:
+                        bit, finding = reason.split(" ", 1)
+                        bits.setdefault(finding, []).append(bit)
+                    findings = ", and ".join(f"{', '.join(names)} {finding}" for finding, names in bits.items())
+                    print(f"FAIL  netlist {netlist}, scan_out outside shift: {findings}")
+                else:
+                    print(f"PASS  netlist {netlist}, scan_out outside shift")
+                results += [not others, not outside_shift]
                 for kind, chain, fault in faults:
                     results.append(judge_scan_fault(kind, chain, netlist, *fault.result()))
     except CheckError as error:

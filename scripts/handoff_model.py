@@ -12,6 +12,8 @@ EDGES = ("rise", "fall")
 FIGURES = [f"{figure}_{delay}_{edge}" for figure in ("slack", "arrival", "slew")
            for delay in ("max", "min") for edge in EDGES]
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
+# Gated with scan_en, so untimed in functional mode
+SCAN_OUT = [f"scan_out[{bit}]" for bit in range(8)]
 
 
 def number(text):
@@ -33,6 +35,19 @@ def boundary(path):
     if not ports:
         sys.exit(f"{path}: no ports")
     return ports
+
+
+def gated_outputs(ports, path):
+    """Stop unless every scan_out bit is untimed in the functional table, as the model's header states."""
+    missing = [port for port in SCAN_OUT if port not in ports]
+    if missing:
+        sys.exit(f"{path}: no port {missing[0]}")
+    timed = [port for port in SCAN_OUT
+             if ports[port]["clock"] is not None
+             or any(ports[port][f"slack_{delay}_{edge}"] is not None for delay in ("max", "min") for edge in EDGES)]
+    if timed:
+        sys.exit(f"{path}: {' '.join(timed)} timed in functional mode (a clock or a finite slack), but the model "
+                 "states that scan_out[7:0] are held at zero there")
 
 
 def constraints(sdc):
@@ -142,6 +157,9 @@ def liberty(ports, arcs, clocks, corner, library, driver, load, resets, source):
         f"   from {source}, the flat timing of the routed netlist on sign-off's {corner} parasitics with the",
         "   block's own functional SDC. Do not edit.",
         "",
+        "   scan_out[7:0] pass an AND2 with scan_en, so in functional mode these outputs are zero and have",
+        "   no arc. In shift mode they carry the scan chains through the gate.",
+        "",
         f"   Every arc is exact with a {driver} driving each input and {load:g} fF on each output, and the",
         "   values are scalars taken at that condition. The arcs carry sign-off's on-chip variation (5% early",
         "   and late on cells and nets, 10% on the SRAMs), so the top must not derate this cell again.",
@@ -211,6 +229,7 @@ def main():
     args = parser.parse_args()
 
     ports = boundary(args.boundary)
+    gated_outputs(ports, args.boundary)
     clocks, driver, load, resets = constraints(args.sdc)
     missing = [clock for clock in clocks if clock not in ports]
     if missing:

@@ -11,6 +11,16 @@ MEASURED = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
 BUDGET = re.compile(r"^(set_input_delay|set_output_delay) \{\*\}\$(\w+) (-max|-min) (\S+) (.+)$")
 TREE_TEST = "if {[info exists ::clock_tree_built] && $::clock_tree_built} {"
 
+# scan_out note of each mode, and the scan_en value that it rests on
+SCAN_OUT_NOTES = {
+    "func": ("0", [
+        "# scan_out[7:0] pass an AND2 with scan_en. They are held at zero while scan_en is low, so their",
+        "# budgets time no path in this mode."]),
+    "shift": ("1", [
+        "# scan_out[7:0] pass an AND2 with scan_en, which this mode holds high, so scan_out carries the",
+        "# chains through the gate."]),
+}
+
 def arrivals(path):
     """{clock: (mean, reference pin, early, late, registers)} in ps, from the flat session's table."""
     table = {}
@@ -111,6 +121,35 @@ def convert(source, table):
     return result
 
 
+def scan_out_note(lines, source, mode):
+    """The lines with the mode's scan_out note above the first output budget that names a scan_out port."""
+    if mode not in SCAN_OUT_NOTES:
+        sys.exit(f"no scan_out note for mode {mode}")
+    value, note = SCAN_OUT_NOTES[mode]
+    if f"set_case_analysis {value} [get_ports scan_en]" not in lines:
+        sys.exit(f"{source} does not hold scan_en at {value}, which the scan_out note of mode {mode} rests on")
+
+    # Commands may run over several lines, so each is read whole
+    holding = set()
+    command = ""
+    for index, line in enumerate(lines):
+        if not command:
+            if line.startswith("#"):
+                continue
+            start = index
+        command = f"{command} {line}" if command else line
+        if command.count("[") > command.count("]"):
+            continue
+        setting = re.match(r"set (\w+) \[get_ports ", command)
+        if setting and "scan_out" in command:
+            holding.add(setting.group(1))
+        budget = re.match(r"set_output_delay .* (\$(\w+)|\[get_ports .*\])$", command)
+        if budget and (budget.group(2) in holding or "scan_out" in budget.group(1)):
+            return lines[:start] + note + lines[start:]
+        command = ""
+    sys.exit(f"{source}: no output budget names a scan_out port")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--source", required=True, help="the block's SDC of the mode")
@@ -123,7 +162,7 @@ def main():
 
     table = arrivals(args.arrivals)
     lines = header(args.source, args.mode, args.corner, table, signed_off(table, args.report, args.mode, args.corner))
-    lines += convert(args.source, table)
+    lines += scan_out_note(convert(args.source, table), args.source, args.mode)
     args.out.write_text("\n".join(lines) + "\n")
     print(f"{args.out}: {args.mode} at {args.corner}, " +
           ", ".join(f"{clock} mean {mean:.2f} ps" for clock, (mean, *_) in table.items()))
