@@ -361,13 +361,10 @@ the first flop of a synchronizer.
 Each ``scan_out`` bit is 0 whenever ``scan_en`` is low, from the first cycle
 after reset and through functional operation, and carries its chain's last
 flop while ``scan_en`` is high. The RTL ties ``scan_out`` to 0, since the
-chains are stitched after synthesis. In the layout of release 1.0 each bit
-carried its chain's last flop in every mode, so it was unknown after reset
-until a chain was shifted. Release 1.1 adds an AND2 gate with ``scan_en``
-between each chain's last flop and its port buffer, as an ECO on release
-1.0's routed database (run record *The scan_out ECO of release 1.1 on
-release 1.0's routed database*). The gate does not invert, so each chain
-leaves at ``scan_out`` with the polarity of release 1.0's chain report.
+chains are stitched after placement. The stitch ends each chain in an AND2
+gate with ``scan_en`` (``scan_out_gate_0`` to ``scan_out_gate_7``) in front of
+the port buffer. The gate does not invert, so each chain leaves at
+``scan_out`` with the polarity given in the chain report.
 
 Resets
 ------

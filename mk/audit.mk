@@ -25,3 +25,19 @@ formal-counter:
 # The same job on a copy of cse_regs without the saturation guard must fail
 formal-counter-fault:
 	python3 tests/formal_counter.py --out $(FORMAL_OUT) --fault
+
+# Half-open table with a walking scrubber against a still one in Verilator:
+# every segment output must agree in every cycle. SCRUB_DELAY_RTL names the
+# cse_halfopen source to test.
+SCRUB_DELAY_OUT ?= build/scrub_delay
+SCRUB_DELAY_RTL ?= rtl/cse_halfopen.sv
+
+.PHONY: scrub-delay scrub-delay-fault
+
+scrub-delay:
+	python3 tests/scrub_delay.py --out $(SCRUB_DELAY_OUT) --rtl $(SCRUB_DELAY_RTL)
+
+# The same run on a copy whose scrub reads ignore the segments near, so
+# that they can hold a segment back, must fail
+scrub-delay-fault:
+	python3 tests/scrub_delay.py --out $(SCRUB_DELAY_OUT) --fault

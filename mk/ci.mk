@@ -35,6 +35,8 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) formal-counter
 	$(MAKE) formal-counter-fault
+	$(MAKE) scrub-delay
+	$(MAKE) scrub-delay-fault
 	$(MAKE) flow-ci
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
