@@ -205,17 +205,13 @@ clock gate, and it holds the SRAM chip enables low, so shifting never touches
 a macro while capture cycles still exercise the read paths. The ASAP7 scan
 flop has only an inverted output, so some chains deliver the complement of
 the bits shifted in. The order and polarity of every flop are in the chain
-report of the netlist (``build/eco_scan_out/reports/scan_chains.txt``, equal
-to release 1.0's ``build/flow/reports/scan_chains.txt``).
+report of the netlist (``build/flow/reports/scan_chains.txt``).
 
-In release 1.1 every ``scan_out`` bit passes an AND2 gate with ``scan_en``
-in front of its port buffer, so it is 0 whenever ``scan_en`` is low, from
-the first cycle after reset on, and the top's wiring sees no functional
-data on it. In functional mode the eight outputs are constant, so the
-hand-off models give them no arc and the functional SDCs time no path to
-them. In release 1.0 each bit carries its chain's last flop in every mode,
-which no reset clears, so it is unknown after reset until a chain is
-shifted.
+Every ``scan_out`` bit passes an AND2 gate with ``scan_en`` in front of its
+port buffer, so it is 0 whenever ``scan_en`` is low, from the first cycle
+after reset on, and the top's wiring sees no functional data on it. In
+functional mode the eight outputs are constant, so the hand-off models give
+them no arc and the functional SDCs time no path to them.
 
 .. include:: integration_figures.inc
    :start-after: .. begin-scan
@@ -282,13 +278,9 @@ Hand-off views
 ``make handoff`` builds the views in ``build/handoff`` from the routed
 database (``build/flow/final.odb``) and from the parasitics that sign-off
 extracted from it (``build/signoff/trento_cse/parasitics``). It reruns no
-stage of the flow, so both must exist, and ``make signoff`` runs it last.
-Release 1.1's views come the same way from the ECO's database
-(``build/eco_scan_out/final.odb``) and its sign-off's parasitics
-(``build/signoff/trento_cse_scan_out/parasitics``), through ``make
-eco-handoff``, into ``build/eco_scan_out/handoff``. Its LEF abstract must
-equal release 1.0's, and its models and functional SDCs state that the
-``scan_out`` bits are constant in functional mode.
+stage of the flow, so both must exist, and ``make signoff`` runs it beside
+the own checks. The models and functional SDCs state that the ``scan_out``
+bits are constant in functional mode.
 Every view is read back by a tool that did not write it, and the target
 fails on any read error or mismatch. ``MANIFEST.txt`` lists each file with
 its sha256, its size and the verdict of its read-back. ``make
@@ -342,10 +334,7 @@ too.
 The figures in this section, except those of the planted faults, are
 written by ``make integration-figures`` from the build's ``handoff`` and
 ``handoff_work`` folders, with the other generated tables of these notes,
-so each names the run that made it. These notes hold release 1.1's figures
-(``make integration-figures INTEGRATION_RELEASE=1.1``), read from the ECO's
-database, sign-off, checks and hand-off in ``build/eco_scan_out`` and
-``build/signoff/trento_cse_scan_out``. The generator holds the manifest to the
+so each names the run that made it. The generator holds the manifest to the
 files it lists and to each read-back's own verdict, and the clock means of
 the hand-off SDCs to sign-off's report, which names the database.
 

@@ -64,13 +64,16 @@ class CheckError(Exception):
     pass
 
 
-# Scan faults that the flush must catch on the first netlist: a scan_in
-# driven unknown by the bench, and a netlist copy whose chain is cut at the
-# scan input of its middle flop
+# Scan faults that the check must catch on the first netlist: a scan_in
+# driven unknown by the bench, a netlist copy whose chain is cut at the scan
+# input of its middle flop, and one whose scan_out gate has its scan_en input
+# tied high, which the judgement outside shift must catch
 SCAN_FAULTS = [
     ("unknown_scan_in", 3),
     ("cut_chain", 5),
+    ("open_gate", 2),
 ]
+SCAN_OUT_GATE = "scan_out_gate_{}"
 
 
 def run(command, log, timeout):
@@ -249,6 +252,21 @@ def cut_chain(netlist, chains, chain, copy):
     return f"SI of {name} cut"
 
 
+# A copy of the netlist whose scan_out gate passes the chain in every mode
+def open_gate(netlist, chain, copy):
+    name = SCAN_OUT_GATE.format(chain)
+    text = netlist.read_text()
+    match = instance_pattern(name).search(text)
+    if not match:
+        raise CheckError(f"no instance {name} in {netlist}")
+    body, count = re.subn(r"\.B\([^()]*\)", ".B(1'b1)", match.group(2))
+    if count != 1:
+        raise CheckError(f"{name} has {count} pins B in {netlist}")
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text[:match.start(2)] + body + text[match.end(2):])
+    return f"B of {name} tied high"
+
+
 # Run-time copies of the kit's cell models, renamed to the flavours that the
 # netlist uses. The kit's clock gate of our size is left out, so that our own
 # model with its enable check stands in for it.
@@ -358,16 +376,24 @@ def run_scan_fault(kind, chain, netlist, chains, folder, macros, cells):
                                  echo=False)
     else:
         copy = folder / netlist.name
-        change = cut_chain(netlist, chains, chain, copy)
+        if kind == "open_gate":
+            change = open_gate(netlist, chain, copy)
+        else:
+            change = cut_chain(netlist, chains, chain, copy)
         passed, lines = simulate(kind, [copy, *macros, *cells], folder, echo=False)
     return change, passed, lines
 
 
-# Each scan fault must fail the flush, naming the scan_out of its chain
+# Each scan fault must fail the run, naming the scan_out of its chain: in the
+# flush, or outside shift for the open gate
 def judge_scan_fault(kind, chain, netlist, change, passed, lines):
     show(f"scan fault {kind}", lines)
-    expected = f"scan output scan_out[{chain}]"
-    seen = any(line.startswith((f"FOUR-STATE X {expected} ", f"FOUR-STATE WRONG {expected} ")) for line in lines)
+    if kind == "open_gate":
+        expected = f"scan_out[{chain}] not 0 outside shift"
+        seen = expected in netlist_failures(lines)[1]
+    else:
+        expected = f"scan output scan_out[{chain}]"
+        seen = any(line.startswith((f"FOUR-STATE X {expected} ", f"FOUR-STATE WRONG {expected} ")) for line in lines)
     if passed or not seen:
         print(f"FAIL  scan fault, {change} in {netlist}, was not caught as {expected}")
         return False

@@ -105,13 +105,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/trento_cse.toml
---only lock,design,bench,coverage,mutants`, the same for release 1.1's
-configuration (`--only lock,design,bench`) on fresh copies patched by
-`make eco-sources`, the four-state reset check in
-Icarus, the formal check of the event counters with its planted fault, the flow through global placement (which fails on an unconstrained
-endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), `signoff run --early` on the placed database, and the
-floorplan and scan target check with its planted faults. It takes about
+--only lock,design,bench,coverage,mutants`, the four-state reset check in
+Icarus, the formal check of the event counters with its planted fault, the
+scrubber check of the half-open table with its planted fault (`make
+scrub-delay`, below), the flow through global placement (which fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), `signoff run --early` on the placed database, and
+the floorplan and scan target check with its planted faults. It takes about
 25 minutes on 15 cores.
 
 Stages of the flow, each saving a database under `build/flow/` and rerun
@@ -129,7 +129,7 @@ then the team's own checks of what the command does not judge:
 | Target | Check |
 |---|---|
 | `scan-shift` | Shift through all eight scan chains of the final netlist in Verilator, against the order and polarity in `reports/scan_chains.txt` |
-| `four-state-final` | Four-state Icarus run of the RTL and the final netlist, with no control output unknown after reset, then a scan flush at 100 MHz after which every `scan_out` bit must be known and equal to the value shifted in (on the RTL, whose `scan_out` is a tie, known and 0) |
+| `four-state-final` | Four-state Icarus run of the RTL and the final netlist, with no control output unknown after reset and every `scan_out` bit known and 0 outside shift from the first cycle after reset, through traffic and a reset of each domain alone, then a scan flush at 100 MHz after which every `scan_out` bit must be known and equal to the value shifted in (on the RTL, whose `scan_out` is a tie, known and 0) |
 | `check-cells` | SLVT share of instances, utilization against the starting 53%, and the 1.3:1 outline |
 | `check-clock-tree` | Insertion delay and skew of both trees at SS, TT and FF, every port register within 5% of the period of its clock's mean arrival, LVT flops and clock buffers, and clock-pin slew at every pin of the tree (60 ps at TT) |
 | `check-ir` | Static IR drop at 1.25 times the workload's power on the bump feed points, only on a database that sign-off's report judged |
@@ -138,48 +138,21 @@ Each of them fails on a missing input or an unparsed line, and each has been
 seen to fail on planted faults (`make own-check-faults`). The target fails
 when the command's verdict is FAIL or any own check fails.
 
-`make signoff` then builds release 1.1 on release 1.0's final database and
-signs it off as well, and fails when either release fails. Release 1.0's
-RTL, constraints and flow scripts are not changed by it, and every change
-that the ECO needs to a file of release 1.0 is a patch in `eco/patches/`
-that `make eco-sources` applies to copies in `build/eco_scan_out/src/`.
-The order follows memory, since the ECO's detailed route takes 34 GB and a
-sign-off 13 GB: the ECO alone, then both sign-offs side by side, then the
-own checks of both releases beside their hand-offs. Each branch logs to
-`build/logs/`.
-
-| Target | Release 1.1 |
-|---|---|
-| `eco-scan-out` | The ECO in `build/eco_scan_out/`: `eco/scan_out.tcl` places the gates and connects them, and a patched copy of the flow's ECO route routes the changed nets, fills and writes the database, DEF, GDS, netlist and parasitics |
-| `eco-signoff-command` | `signoff run signoff/trento_cse_scan_out.toml`, with the same limits, the patched bench, a [frozen] table from release 1.0's final database and goals for the cells and nets that the change may touch |
-| `eco-own-checks` | Scan shift, cells, clock tree and IR on the ECO's database, and the patched four-state run, which must pass on the ECO's netlist (`eco-four-state`) and fail on release 1.0's at the `scan_out` check alone (`eco-four-state-base`) |
-| `eco-handoff` | The hand-off views of the ECO's database, read back as release 1.0's, with its LEF abstract held to release 1.0's |
-| `eco-slack-moves`, `eco-picture` | Endpoint slacks that moved against release 1.0, and the pictures of the run record |
-
-The release run of release 1.1 (record 21, 6020a72) took 3 h 26 min on 8
-threads from a clean clone, 22:16 to 01:42 UTC, with nothing else running:
-release 1.0 to its final database 2 h 11 min (global route with its
-repairs 35 minutes, detailed route 42 minutes at a peak of 32.5 GB, the ECO
-round 37 minutes, 12 of them in the first routing session lost to
-DRT-1231), release 1.1's ECO 23 minutes at 34.4 GB, both sign-offs side by
-side 22 minutes, and the own checks of both beside both hand-offs 30
-minutes.
-
-The release run
-of record 19 (5ce5dc9) took 4 h 27 min on 8 threads from a clean clone,
-07:52 to 12:20 UTC: global route with its repairs 68 minutes, detailed
-route 58 minutes at a peak of 32.4 GB, the ECO round 53 minutes (its first
-routing session, lost to DRT-1231, 18 of them), sign-off 25 minutes, and
-the own checks and the hand-off 34 minutes (`runs/19_release_run.rst`).
-A scratch ECO round and its sign-off ran beside it for its first 80
-minutes, and `signoff run --release` beside its own checks and hand-off
-(11:47 to 12:08 UTC).
+The hand-off runs beside the own checks and logs to `build/logs/handoff.log`.
 
 CI also runs `make formal-counter`, which checks the event counters of
 `cse_regs` in SymbiYosys (see "Open items") and fails when a task fails or
 stays undecided or a tool is missing, and `make formal-counter-fault`, which
 passes only when the same job fails on a copy of the RTL without the
 saturation guard.
+
+`make scrub-delay` runs two copies of `cse_halfopen` side by side in
+Verilator on the same random traffic and backpressure for 1,000,000 cycles,
+one whose scrubber never walks and one whose scrubber always walks (scrubs
+then read and never retire, since no entry expires), and fails on the first
+cycle in which any segment output differs. It shows that the scrubber never
+delays a segment. `make scrub-delay-fault` passes only when the same run
+fails on a copy whose scrub reads ignore the segments near.
 
 `build/` may be a link to a folder elsewhere. Nothing built is committed.
 
@@ -210,8 +183,8 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 | `model/`, `tests/` | Python reference model, its tests, directed cases and the four-state check |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the bump map |
-| `signoff/` | Sign-off configurations of both releases, their shared settings and the specification's locked limits |
-| `eco/` | Release 1.1's ECO scripts, and its patches to copies of release 1.0's files |
+| `signoff/` | Sign-off configuration, its shared settings and the specification's locked limits |
+| `eco/` | Release 1.1's `scan_out` ECO, outside the build; it runs at 6020a72 |
 | `scripts/` | Floorplan and scan target check, power feed points, four-state check, scan shift simulation, cell, clock-tree and IR checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table and a record of each run that decided something |
