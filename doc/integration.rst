@@ -650,10 +650,13 @@ Bump map
 Known limits
 ------------
 
-The block is signed off: sign-off's verdict on the build behind these notes,
-release 1.1 in the release run of 6020a72, is SIGNOFF PASS for
-trento_cse-scan_out, and so is ``signoff run --release`` on the same
-results. Release 1.0 in the same run is SIGNOFF PASS as well. Any item that did not pass would be
+The generated figures of these notes are those of release 1.1, whose
+sign-off verdict in the release run of 6020a72 is SIGNOFF PASS, and so is
+``signoff run --release`` on the same results. Release 1.2 builds the same
+``scan_out`` gates in the scan stitch and is not signed off yet: its hold
+slack at FF is -3.1 ps at 13 pass-through data inputs (run record *Release
+1.2: the scrubber that waits for segments, and the scan_out gates built in
+the stitch*). Any item that did not pass would be
 listed below in sign-off's own words, together with the slew bar of the
 project's clock-tree check.
 

@@ -364,6 +364,14 @@ are estimates.
      - 0 (ECO)
      - 0
      - 9,916 cells
+   * - `Release 1.2: the scrubber that waits for segments, and the scan_out gates built in the stitch <22_release_1_2.rst>`_
+     - final database; sign-off FAIL at hold at FF alone
+     - +9.2
+     - 0
+     - -3.1 (FF, 13 endpoints), +2.1 (SS)
+     - 0 (ECO)
+     - 0
+     - 9,914 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of

@@ -11,92 +11,63 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of release 1.1's release run, cells in grey, the eight SRAMs named and the eight scan_out gates marked](runs/21_eco.png)
+![Routed trento_cse of release 1.2's release run, cells in grey, the eight SRAMs named](runs/22_final.png)
 
-**Release 1.1, at commit 6020a72.** `make signoff` from a clean clone of
-6020a72, with an empty build folder, ran uninterrupted on 8 threads from
-22:16 to 01:42 UTC (3 h 26 min, `runs/21_release_run.rst`). It built release
-1.0's database and signed it off (SIGNOFF PASS for trento_cse, 29 passed),
-ran the `scan_out` ECO on that database (8 gates added, no cell moved or
-removed, 17 nets routed again) and signed the ECO's database off with its
-own configuration: **SIGNOFF PASS** for trento_cse-scan_out, 30 checks
-passed and four not applicable (antenna, rebuilt, levels, faults), with
-[frozen] from release 1.0's final database showing 0 changes to ports,
-pins, pin order, outline, placement, clock tree and layers M8 and M9.
-Every own check of both releases passed. The four-state run passed on the
-ECO's final netlist, with every `scan_out` bit known and 0 outside shift
-from the first cycle after each reset, and failed on release 1.0's at that
-check alone. Both hand-offs were built and all 17 views of each read back,
-and the ECO's LEF abstract is byte-equal to release 1.0's. `signoff run
-signoff/trento_cse_scan_out.toml --release` on the same results gave
-SIGNOFF PASS as well (30 passed).
+**Release 1.2, not signed off yet.** The layout of release 1.2 was built
+on 8 threads from a clean clone of 40bb8b7, whose stage inputs equal
+those of 9223e74 (`runs/22_release_1_2.rst`), and `signoff run
+signoff/trento_cse.toml` on its final database fails at hold at FF alone:
+-3.1 ps in both modes at 13 pass-through data inputs (worst `pt_in_data[496]`
+into `u_passthru.stage1_data[496]`). Every other check that finished
+passed, DRC, LVS, routing, gate-level simulation and equivalence among them.
+The flow's ECO round, run again on sign-off's parasitics, found no hold
+violation there and left the database as it was, so the miss stands in
+`signoff/pending` until the cause is found. The release before it, 1.1 at
+6020a72, is signed off (`runs/21_release_run.rst`).
 
-In release 1.1 every `scan_out` bit passes an AND2 gate with `scan_en`,
-added to the layout of release 1.0 as a functional ECO (`make
-eco-scan-out`, `runs/20_scan_out_eco.rst`), so the pins are 0 outside
-shift and carry the chains, at the polarity of `reports/scan_chains.txt`,
-in shift. Nothing else changed: release 1.0's RTL, constraints and flow
-scripts are as they were at 5ce5dc9, and its final DEF and netlist
-rebuild byte-equal to those of its own release run (record 21).
+Release 1.2 is one layout for two changes. The half-open table's scrubber
+no longer delays a segment: a scrub read waits while a segment is offered,
+being taken from an engine, in the compare cycle or in the decision queue,
+so a lone IPv4 SYN takes 31 cycles to its descriptor while the scrubber
+walks (the locked testbench's latency run; 33 before). The scan stitch ends
+every chain in an AND2 gate with `scan_en`, so `scan_out` is 0 outside
+shift in the layout itself. Release 1.1 (6020a72) added the same gates to
+release 1.0's routed database as an ECO; its scripts, configuration and
+patches stay in `eco/`, outside the build and CI, and run at 6020a72.
+Release 1.0 is at 5ce5dc9 (`runs/19_release_run.rst`).
 
-**Release 1.0, at commit 5ce5dc9.** `make signoff` from a clean clone of
-5ce5dc9, with an empty build folder, ran uninterrupted on 8 threads from
-07:52 UTC (`runs/19_release_run.rst`) and gave **SIGNOFF PASS** for
-trento_cse, 29 checks passed and five not applicable (frozen, antenna,
-rebuilt, levels, faults). Every own check passed on its final database, and
-the hand-off views were built from it and all 17 read back. `signoff run
-signoff/trento_cse.toml --release` on the same results gave SIGNOFF PASS
-as well. Later commits move the ECO recipe's stamp to its own file
-(73c738c) and add release 1.1 beside release 1.0.
-
-What is closed: setup and hold at every corner in both modes, slew and
-capacitance, the clock targets (insertion near 300 ps, every port register
-within 45.45 ps of the mean, clock-pin slew), IR drop, DRC and LVS, the
-outline, the bench's rates and latency, coverage and mutants, and in
-release 1.1 `scan_out` at 0 outside shift. What stays open is listed under
-"Open items"; the main ones are the ECO route's lost first session on
-DRT-1231 (12 minutes in record 21), the port-register spread of 38.4 ps
-against the 35 ps aim, the thin hold slack of the pass-through side inputs
-(+2.1 ps at FF), the ECO's detailed route over the whole block (23 minutes
-and 34 GB for 17 nets), and the typical-only SRAM views, on which every
-SRAM timing and power figure rests.
+What is open is listed under "Open items"; the main one is the hold miss
+above.
 
 ## Targets and results
 
-Figures come from the release run of 6020a72 (`runs/21_release_run.rst`):
-the `signoff run` of each release's final database and GDS in it, and the
-own checks of the same run. Release 1.0's figures there equal those of its
-own release run (record 19). Timing is on sign-off's extraction with the
-SDC's 5% OCV derates and uncertainty, and rests on the typical-only fakeram
-views derated by 10%. SRAM power is the specification's estimate, so power
-and IR drop are estimates too.
+Figures of release 1.2 come from record 22: the sign-off run of its final
+database and the own checks that ran on it. Timing is on sign-off's
+extraction with the SDC's 5% OCV derates and uncertainty, and rests on the
+typical-only fakeram views derated by 10%. Release 1.1's full table, all
+targets met, is in `runs/21_release_run.rst`.
 
-| Target | Limit | Release 1.1 | Release 1.0, where it differs | From |
-|---|---|---|---|---|
-| `scan_out` outside shift | 0, known, from the first cycle after each reset | 0 and known at all 9,620 samples of each bit, from the first cycle after the first reset, through traffic and a reset of each domain alone | not met: unknown after the first reset, and at 1 or toggling in every part | `make eco-four-state`, `make eco-four-state-base` |
-| Change to the released layout | planned: 8 cells added, none moved or removed, 17 nets routed again | 8 added, 0 moved, 0 removed, 0 resized, 17 routed again; [frozen] ports, pins, pin order, outline, placement, clock tree, M8 and M9: 0 changes | | sign-off run (trento_cse-scan_out) |
-| LEF abstract | every pin and obstruction as in release 1.0 | byte-equal to release 1.0's | | `make eco-handoff` |
-| Setup, func | 0 ps | +8.3 ps at SS, +139.0 at TT, +190.5 at FF | +190.4 at FF | sign-off run |
-| Hold, func and shift | 0 ps | +10.4 ps at SS, +6.3 at TT, +2.1 at FF (worst at `pt_in_side[60]` and `pt_in_side[55]` into the pass-through side registers) | +8.3 at SS (`pt_in_side[57]`), +2.0 at FF | sign-off run |
-| Setup, shift | 0 ps | +532.1 ps at SS | +531.9 | sign-off run |
-| Insertion delay, core_clk at SS | near 300 ps, at most 350 ps | mean 295.3 ps (222.8 at TT, 182.1 at FF) | | sign-off run, `make eco-check-clock-tree` |
-| Port registers near the mean clock arrival | 45.45 ps (5% of the period) at every corner, aim 35 ps | 38.4 ps at SS, 31.3 at TT, 27.2 at FF | | sign-off run, `make eco-check-clock-tree` |
-| Clock-pin slew at TT | 60 ps at every pin of the tree | 51.0 ps | | sign-off run, `make eco-check-clock-tree` |
-| Slew and capacitance | Liberty's | met at every corner in both modes | | sign-off run |
-| Buffer at each port that switches | every port | met | | sign-off run |
-| Static IR drop | 2.4% at the workload's power | 1.03% VDD, 0.92% VSS at 48.21 mW | | sign-off run |
-| Static IR drop at 1.25 x the workload's power | 3% | 1.32% VDD, 1.16% VSS at 60.26 mW (27.50 mW of it the SRAM estimate) | | `make eco-check-ir` |
-| DRC and LVS | none beyond a stock block's | 0 routing violations; the deck finds only the rules that stock blocks break; LVS clean | | sign-off run |
-| SLVT share of instances | 25% | 0.94% (656 of 69,549) | 0.94% (656 of 69,541) | `make eco-check-cells` |
-| Scan chains | every chain shifts | 8 of 8 chains shift clean (1,792 or 1,793 flops on core_clk, 100 on fab_clk) | | `make eco-scan-shift` |
-| IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | | sign-off run, bench run `workload` |
-| IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | | sign-off run, bench run `workload` |
-| SYN to SYN-ACK latency, IPv4 | 32 cycles | 31 | | sign-off run, bench run `latency` |
-| Cells | 100,000 (planned 50,000) | 69,549 placed (56,324 after synthesis) | 69,541 placed | sign-off run |
-| Utilization, outline | 53% at the start, 1.3 to 1, at most 46,260 um2 | 56.0% routed; 245.1 x 188.7 um (46,259 um2), 1.299 to 1 | | sign-off run |
-| Power at the workload | | 48.21 mW at TT, of which 22.1 mW the SRAM estimate | | sign-off run |
-| Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | | sign-off run |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | | sign-off run |
+| Target | Limit | Release 1.2 | From |
+|---|---|---|---|
+| Setup, func | 0 ps | +9.2 ps at SS, +130.7 at TT, +181.4 at FF | sign-off run |
+| Hold, func and shift | 0 ps | +2.1 ps at SS, +0.9 at TT; **-3.1 ps at FF, not met** (13 pass-through data inputs) | sign-off run |
+| Setup, shift | 0 ps | +525.9 ps at SS | sign-off run |
+| SYN to SYN-ACK latency, IPv4 | 32 cycles | 31, also for 5,000 lone SYNs while the scrubber walks | sign-off run, bench run `latency` |
+| IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
+| IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
+| Scrubber and segments | a segment never waits for the scrubber | no segment output differs in 1,000,000 cycles with and without a walk | `make scrub-delay` |
+| `scan_out` outside shift | 0, known, from the first cycle after each reset | 0 and known at every sample | `make four-state-final` |
+| Scan chains | every chain shifts | 8 of 8 chains shift clean | `make scan-shift` |
+| SLVT share, outline | 25%, 1.3 to 1 | 1.33% (923 of 69,565), 1.2987 to 1 | `make check-cells` |
+| DRC, LVS, routing | none beyond a stock block's | passed | sign-off run |
+| Slew and capacitance | Liberty's | met | sign-off run |
+| Cells | 100,000 (planned 50,000) | 69,565 placed (56,337 after synthesis) | flow |
+| Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off run |
+
+The clock-tree and IR checks, the hand-off, `signoff run --release` and
+`--record` were not run on this database, and `runs/signoff.csv` still
+holds release 1.1's figures.
 
 ## Building and testing
 
@@ -191,21 +162,24 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
 
 ## Open items
 
-- The ECO's detailed route works over the whole block, so its 17 nets take
-  23 minutes and 34 GB, and it can't run beside a sign-off (13 GB) on this
-  machine. A first try beside one was ended by the kernel at 32 GB.
-- The ECO's four-state run drives narrow traffic: one-beat IPv4 SYNs and
-  their ACKs, register reads and one seed, with each domain reset once at
-  one phase. After the second and third resets it judges only `scan_out`.
-- In functional mode the ECO's `scan_out` bits have no arc in the hand-off
+- The four-state run drives narrow traffic: one-beat IPv4 SYNs and their
+  ACKs, register reads and one seed, with each domain reset once at one
+  phase. After the second and third resets it judges only `scan_out`.
+- In functional mode the `scan_out` bits have no arc in the hand-off
   models, as for the other constant outputs, and there is no model of scan
   shift.
 - The stream writes the date into the GDS, so two streams of one DEF differ
   in 292 header bytes; runs are compared on their DEF.
+- The locked testbench's IPv6 rate moved from 8.5066 to 8.5095 cycles per
+  segment at four engines with the scrubber change; the cause was not
+  traced. `make scrub-delay` shows that the scrubber changes no segment's
+  timing on a table whose entries do not expire.
 
-Release 1.0's items, in the base flow that release 1.1 leaves as it is:
-
-- The ECO round's route stops once on DRT-1231 at a flop pin that the
+- The hold miss of release 1.2 at FF (-3.1 ps, 13 pass-through data
+  inputs, `signoff/pending`): the flow's ECO round on sign-off's
+  parasitics sees no violation there, so the disagreement between the
+  flow's timing and sign-off's must be found before a repair can run.
+- In release 1.0's layout the ECO round's route stopped once on DRT-1231 at a flop pin that the
   round does not change (`u_parser.g_stage[2].held[724]/SE`, at
   (143.4, 36.7) um; within 1 um of it the round's database holds the
   finish stage's cells at the same places, less the fill). The route
