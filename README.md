@@ -11,7 +11,7 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of release 1.2's release run, cells in grey, the eight SRAMs named](runs/22_final.png)
+![Routed trento_cse of release 1.2 (record 22), cells in grey, the eight SRAMs named](runs/22_final.png)
 
 **Release 1.2, not signed off yet.** The layout of release 1.2 was built
 on 8 threads from a clean clone of 40bb8b7, whose stage inputs equal
