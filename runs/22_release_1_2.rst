@@ -152,8 +152,14 @@ either route). Global route spent most of its 89 minutes in hold repair.
 Sign-off
 --------
 
-``signoff run signoff/trento_cse.toml`` on the final database (00:23 UTC
-on) failed at one check::
+``signoff run signoff/trento_cse.toml`` on the final database (00:23 to
+01:10 UTC) ended ``SIGNOFF FAIL trento_cse (not signed off): 27 passed;
+failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels,
+faults``. The clock-pin slew at TT missed its bar on 6 pins::
+
+    fail slew/func/TT: 60.758 ps (at most 60), engine_message[149]$_DFF_P_/CLK; 6 of 12650 pins over
+
+and hold missed at FF::
 
     FAIL  slack        34 of 36 items passed, 317 s
             fail hold/func/FF: -0.003086 ns (at least 0), pt_in_data[496] to u_passthru.stage1_data[496]$_DFF_P_/D; 13 of 26851 endpoints miss, by 0.02533 ns in all
@@ -174,7 +180,8 @@ on) failed at one check::
 
 lock, placement, size, structure, design, bench, crossings, grid,
 coverage, equiv, macros, parasitics, electrical, corners, gatesim, lvs,
-power, mutants, ir, rtl, routing and drc passed. The input budget of
+power, mutants, ir, rtl, routing, drc, exceptions, constrained, sdc, goals
+and record (27 of 27 items against release 1.1's figures) passed. The input budget of
 ``pt_in_data[496]`` is taken at a reference register behind a clock gate
 clone (``u_handoff.queue_second_data[74]``, clock at 175.5 ps), while the
 pass-through register is clocked at 219.6 ps from a leaf buffer on a later
@@ -191,7 +198,7 @@ reported::
 
 So the flow's own timing of this path disagrees with sign-off's by at least
 3.1 ps at FF, and the repair never ran. The cause of the disagreement was
-not found in this run, and the miss is listed in ``signoff/pending``.
+not found in this run. Both misses are listed in ``signoff/pending``.
 
 Own checks
 ----------

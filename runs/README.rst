@@ -365,7 +365,7 @@ are estimates.
      - 0
      - 9,916 cells
    * - `Release 1.2: the scrubber that waits for segments, and the scan_out gates built in the stitch <22_release_1_2.rst>`_
-     - final database; sign-off FAIL at hold at FF alone
+     - final database; sign-off FAIL at hold at FF and clock-pin slew at TT
      - +9.2
      - 0
      - -3.1 (FF, 13 endpoints), +2.1 (SS)

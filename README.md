@@ -16,13 +16,15 @@ engines (`NUM_ENGINES`, set from the first synthesis).
 **Release 1.2, not signed off yet.** The layout of release 1.2 was built
 on 8 threads from a clean clone of 40bb8b7, whose stage inputs equal
 those of 9223e74 (`runs/22_release_1_2.rst`), and `signoff run
-signoff/trento_cse.toml` on its final database fails at hold at FF alone:
--3.1 ps in both modes at 13 pass-through data inputs (worst `pt_in_data[496]`
-into `u_passthru.stage1_data[496]`). Every other check that finished
-passed, DRC, LVS, routing, gate-level simulation and equivalence among them.
+signoff/trento_cse.toml` on its final database fails at two checks (27
+passed): hold at FF, -3.1 ps in both modes at 13 pass-through data inputs
+(worst `pt_in_data[496]` into `u_passthru.stage1_data[496]`), and
+clock-pin slew at TT, 60.8 ps against 60 on 6 of 12,650 pins. Every other
+check passed, DRC, LVS, routing, gate-level simulation, equivalence and
+record among them.
 The flow's ECO round, run again on sign-off's parasitics, found no hold
-violation there and left the database as it was, so the miss stands in
-`signoff/pending` until the cause is found. The release before it, 1.1 at
+violation there and left the database as it was, so both misses stand in
+`signoff/pending` until they are mended. The release before it, 1.1 at
 6020a72, is signed off (`runs/21_release_run.rst`).
 
 Release 1.2 is one layout for two changes. The half-open table's scrubber
@@ -61,6 +63,7 @@ targets met, is in `runs/21_release_run.rst`.
 | SLVT share, outline | 25%, 1.3 to 1 | 1.33% (923 of 69,565), 1.2987 to 1 | `make check-cells` |
 | DRC, LVS, routing | none beyond a stock block's | passed | sign-off run |
 | Slew and capacitance | Liberty's | met | sign-off run |
+| Clock-pin slew at TT | 60 ps at every pin of the tree | **60.8 ps on 6 of 12,650 pins, not met** (worst `engine_message[149]`) | sign-off run |
 | Cells | 100,000 (planned 50,000) | 69,565 placed (56,337 after synthesis) | flow |
 | Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off run |
