@@ -76,6 +76,68 @@ set port_buffers [buffer_bare_ports eco]
 dict for {corner path} $spefs {
   read_spef -corner $corner $path
 }
+
+# Clock leaves. Sign-off holds every clock pin to 60 ps of slew at TT, and
+# this session has SS and FF. On sign-off's extraction of record 22's final
+# database, the TT slew of the clock pins over 60 ps at SS was at most 0.777
+# of their SS slew, so a leaf whose loads stay within 73 ps at SS keeps them
+# under 57 ps at TT. That database had 6 pins over 60 ps at TT (60.8 ps at
+# most), behind one ICGx4 and one BUFx4 with 24 registers each. A leaf over
+# the limit takes the next LVT size up, as often as it needs; a tried ICGx5
+# in place of that ICGx4 took its worst pin from 60.8 to 55.0 ps at TT and
+# its registers' clock 1.3 ps earlier.
+set clock_leaf_ladders {
+  {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+}
+proc clock_leaf_slew {inst} {
+  set master [[$inst getMaster] getName]
+  set net [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+proc size_clock_leaves {limit_ps} {
+  set sized 0
+  set left 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set ladder [lsearch -inline $::clock_leaf_ladders "*$master*"]
+    if {$ladder eq ""} continue
+    set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set before [clock_leaf_slew $inst]
+    set slew $before
+    while {$slew > $limit_ps} {
+      set step [expr {[lsearch -exact $ladder [[$inst getMaster] getName]] + 1}]
+      if {$step >= [llength $ladder]} break
+      replace_cell [$inst getName] [lindex $ladder $step]
+      set slew [clock_leaf_slew $inst]
+    }
+    if {$slew != $before} {
+      puts [format "eco: clock leaf %s %s -> %s, worst load slew at SS %.1f -> %.1f ps" \
+        [$inst getName] $master [[$inst getMaster] getName] $before $slew]
+      incr sized
+    }
+    if {$slew > $limit_ps} {
+      puts [format "eco: clock leaf %s stays at %.1f ps, the largest of its ladder" [$inst getName] $slew]
+      incr left
+    }
+  }
+  if {$left} {
+    error "$left clock leaves stay over $limit_ps ps at SS"
+  }
+  return $sized
+}
+set clock_leaf_limit_ps 73
+set clock_leaves_sized [size_clock_leaves $clock_leaf_limit_ps]
+puts "eco: $clock_leaves_sized clock leaves sized up"
+
 set worst ""
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1] {
   if {[[$path_end pin] is_top_level_port]} continue
@@ -106,6 +168,90 @@ dict for {corner path} $spefs {
   puts "eco: $corner parasitics from $path"
 }
 
+# Input budgets as sign-off times them. The SDC's at_mean_arrival takes as
+# the inputs' reference the register nearest the mean clock arrival at every
+# loaded corner, so this session, with SS and FF, can take another register
+# than sign-off, which loads one corner at a time. On record 22's final
+# database this session took key_current[0], early at 180.3 ps at FF, and
+# sign-off at FF took u_handoff.queue_second_data[74], early at 175.5 ps:
+# 13 pass-through inputs met hold here (+1.7 ps) and missed it at sign-off
+# (-3.1 ps). For each clock and corner, the register that sign-off would
+# take is found here by the same rule, and the difference of the two early
+# arrivals is charged to every hold path that starts at an input port.
+proc early_arrival_ps {pin clock corner} {
+  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise min]
+  set key [list $clock $corner rise]
+  if {![dict exists $found $key]} {
+    error "no early rising arrival of $clock at [sta::get_full_name $pin] at $corner"
+  }
+  sta::time_sta_ui [dict get $found $key]
+}
+proc signoff_input_offsets {} {
+  set offsets [dict create]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set clock [lindex [split $key ,] 0]
+    if {[dict exists $offsets $clock]} {
+      error "the SDC took more than one reference register for $clock"
+    }
+    set flow_pin $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+      set ranked {}
+      dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} continue
+        lappend ranked [list [expr {abs([dict get $rising $name $corner] - $mean)}] [sta::get_full_name $pin] $pin]
+      }
+      if {![llength $ranked]} {
+        error "no register of $name at $corner to take as reference"
+      }
+      lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+      set offset [expr {[early_arrival_ps $flow_pin $name $corner] - [early_arrival_ps $pin $name $corner]}]
+      dict set offsets $name $corner $offset
+      puts [format "eco: %s at %s: reference %s here, %s at sign-off, input hold offset %+.1f ps" \
+        $name $corner [sta::get_full_name $flow_pin] $label $offset]
+    }
+  }
+  return $offsets
+}
+set input_offsets [signoff_input_offsets]
+
+# Hold endpoints that miss at some corner with sign-off's input offsets:
+# {pin shortfall_ps}, with the margin, the largest shortfall of each pin.
+# Output ports are passed over, since their nets have no flop pin to buffer.
+proc signoff_hold_endpoints {margin_ps} {
+  set reach 0.0
+  dict for {clock corners} $::input_offsets {
+    dict for {corner offset} $corners {
+      set reach [expr {max($reach, $offset)}]
+    }
+  }
+  set short [dict create]
+  foreach corner {ss ff} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 5000 \
+                        -endpoint_path_count 4 -slack_max $reach] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} continue
+      set slack [sta::time_sta_ui [$path_end slack]]
+      set start [[[$path_end path] start_path] pin]
+      if {[$start is_top_level_port]} {
+        set clock [sta::get_name [$path_end target_clk]]
+        if {[dict exists $::input_offsets $clock $corner]} {
+          set slack [expr {$slack - [dict get $::input_offsets $clock $corner]}]
+        }
+      }
+      if {$slack >= 0} continue
+      set name [sta::get_full_name $pin]
+      if {![dict exists $short $name] || [lindex [dict get $short $name] 1] < $margin_ps - $slack} {
+        dict set short $name [list $pin [expr {$margin_ps - $slack}]]
+      }
+    }
+  }
+  dict values $short
+}
+set port_hold_misses [llength [signoff_hold_endpoints 0]]
+puts "eco: $port_hold_misses hold endpoints miss with sign-off's input offsets"
+
 # Figures before the repair
 report_stage eco_start
 set start_figures [list [corner_slack ss max] [corner_slack ff min]]
@@ -120,7 +266,8 @@ puts "eco: $electrical slew and capacitance violations"
 set violation_nets [route_violation_nets $out/reports/drt_drc.rpt]
 puts "eco: [llength $violation_nets] nets in routing violations: [join $violation_nets { }]"
 
-if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && !$electrical && ![llength $violation_nets] && !$port_buffers} {
+if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && !$electrical && ![llength $violation_nets] && !$port_buffers &&
+    !$clock_leaves_sized && !$port_hold_misses} {
   puts "eco: no violations, the database stays as it is"
   file copy -force $out/reports/eco_start.txt $out/reports/eco.txt
   exit
@@ -171,13 +318,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_s
 proc mend_hold_endpoints {setup_reserve_ps} {
   set added 0
   for {set round 1} {$round <= 4} {incr round} {
-    set endpoints {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-      set pin [$path_end pin]
-      if {![$pin is_top_level_port]} {
-        lappend endpoints [list $pin [expr {-[sta::time_sta_ui [$path_end slack]] + $::hold_margin_ps}]]
-      }
-    }
+    set endpoints [signoff_hold_endpoints $::hold_margin_ps]
     set count 0
     foreach endpoint $endpoints {
       lassign $endpoint pin short
@@ -198,20 +339,31 @@ proc mend_hold_endpoints {setup_reserve_ps} {
 }
 set mended [mend_hold_endpoints [dict get $hold_setup_margin_ps_by_stage eco]]
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization. The tree stage fixed the
+# clock buffers and gates in place (FIRM), so a resized clock leaf is freed
+# for legalization alone and fixed again after it.
 set locked {}
+set freed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+  if {![dict exists $before $name]} continue
+  set kept [expr {[footprint [lindex [dict get $before $name] 0]] eq [footprint [[$inst getMaster] getName]]}]
+  if {$kept && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {!$kept && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend freed $inst
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+foreach inst $freed {
+  $inst setPlacementStatus FIRM
+}
+puts "eco: [llength $freed] resized clock cells legalized and fixed again"
 check_placement -verbose
 
 # Changed cells and the nets to route again: every net on a new, resized,
