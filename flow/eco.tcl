@@ -216,6 +216,14 @@ proc signoff_input_offsets {} {
 }
 set input_offsets [signoff_input_offsets]
 
+# A path from an input port counts as missing below this floor, not below
+# 0. In record 23's first round the repair left u_passthru.stage1_side[44]
+# at or over 0 with sign-off's offsets on placement estimates of its changed
+# nets, and after routing sign-off read -0.09 ps at FF there, while 11 more
+# pass-through inputs ended within 2 ps. These paths have hundreds of ps of
+# setup slack, and a delay cell on each costs only its own two nets.
+set input_hold_floor_ps 5
+
 # Hold endpoints that miss at some corner with sign-off's input offsets:
 # {pin shortfall_ps}, with the margin, the largest shortfall of each pin.
 # Output ports are passed over, since their nets have no flop pin to buffer.
@@ -223,7 +231,7 @@ proc signoff_hold_endpoints {margin_ps} {
   set reach 0.0
   dict for {clock corners} $::input_offsets {
     dict for {corner offset} $corners {
-      set reach [expr {max($reach, $offset)}]
+      set reach [expr {max($reach, $offset + $::input_hold_floor_ps)}]
     }
   }
   set short [dict create]
@@ -239,6 +247,7 @@ proc signoff_hold_endpoints {margin_ps} {
         if {[dict exists $::input_offsets $clock $corner]} {
           set slack [expr {$slack - [dict get $::input_offsets $clock $corner]}]
         }
+        set slack [expr {$slack - $::input_hold_floor_ps}]
       }
       if {$slack >= 0} continue
       set name [sta::get_full_name $pin]
@@ -250,7 +259,7 @@ proc signoff_hold_endpoints {margin_ps} {
   dict values $short
 }
 set port_hold_misses [llength [signoff_hold_endpoints 0]]
-puts "eco: $port_hold_misses hold endpoints miss with sign-off's input offsets"
+puts "eco: $port_hold_misses hold endpoints miss with sign-off's input offsets (inputs under $input_hold_floor_ps ps)"
 
 # Figures before the repair
 report_stage eco_start
@@ -338,6 +347,12 @@ proc mend_hold_endpoints {setup_reserve_ps} {
   return $added
 }
 set mended [mend_hold_endpoints [dict get $hold_setup_margin_ps_by_stage eco]]
+set unmended [signoff_hold_endpoints 0]
+puts "eco: [llength $unmended] hold endpoints still miss with sign-off's input offsets after the repair"
+foreach entry $unmended {
+  lassign $entry pin short
+  puts [format "eco: still short %s by %.1f ps" [get_full_name $pin] $short]
+}
 
 # Only new and resized cells move in legalization. The tree stage fixed the
 # clock buffers and gates in place (FIRM), so a resized clock leaf is freed
