@@ -372,6 +372,22 @@ are estimates.
      - 0 (ECO)
      - 0
      - 9,914 cells
+   * - `Release 1.2 again: the ECO round times input budgets as sign-off does, and sizes slow clock leaves <23_release_1_2_eco_budgets.rst>`_, first run (fea5ae5)
+     - final database; sign-off fails at hold at FF alone (1 endpoint); clock-pin slew at TT 58.6 ps
+     - +9.5
+     - 0
+     - -0.1 (FF, 1 endpoint), +5.1 (SS)
+     - 0 (ECO)
+     - 0
+     - 9,915 cells
+   * - `Release 1.2 again <23_release_1_2_eco_budgets.rst>`_, release layout (b59a164)
+     - final database; sign-off and ``--release`` FAIL at hold at FF alone (1 endpoint); clock-pin slew at TT 58.6 ps
+     - +10.1
+     - 0
+     - -0.3 (FF, 1 endpoint), +10.8 (SS)
+     - 0 (ECO)
+     - 0
+     - 9,916 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
