@@ -653,10 +653,11 @@ Known limits
 The generated figures of these notes are those of release 1.1, whose
 sign-off verdict in the release run of 6020a72 is SIGNOFF PASS, and so is
 ``signoff run --release`` on the same results. Release 1.2 builds the same
-``scan_out`` gates in the scan stitch and is not signed off yet: its hold
-slack at FF is -3.1 ps at 13 pass-through data inputs (run record *Release
-1.2: the scrubber that waits for segments, and the scan_out gates built in
-the stitch*). Any item that did not pass would be
+``scan_out`` gates in the scan stitch and is not signed off yet: on its
+release layout, hold slack at FF is -0.3 ps at one pass-through data input,
+``pt_in_data[485]`` (run record *Release 1.2 again: the ECO round times
+input budgets as sign-off does, and sizes slow clock leaves*), and every
+other sign-off item passed. Any item that did not pass would be
 listed below in sign-off's own words, together with the slew bar of the
 project's clock-tree check.
 

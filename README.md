@@ -11,21 +11,21 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of release 1.2 (record 22), cells in grey, the eight SRAMs named](runs/22_final.png)
+![Routed trento_cse of release 1.2 (record 23), cells in grey, the eight SRAMs named](runs/23_final.png)
 
-**Release 1.2, not signed off yet.** The layout of release 1.2 was built
-on 8 threads from a clean clone of 40bb8b7, whose stage inputs equal
-those of 9223e74 (`runs/22_release_1_2.rst`), and `signoff run
-signoff/trento_cse.toml` on its final database fails at two checks (27
-passed): hold at FF, -3.1 ps in both modes at 13 pass-through data inputs
-(worst `pt_in_data[496]` into `u_passthru.stage1_data[496]`), and
-clock-pin slew at TT, 60.8 ps against 60 on 6 of 12,650 pins. Every other
-check passed, DRC, LVS, routing, gate-level simulation, equivalence and
-record among them.
-The flow's ECO round, run again on sign-off's parasitics, found no hold
-violation there and left the database as it was, so both misses stand in
-`signoff/pending` until they are mended. The release before it, 1.1 at
-6020a72, is signed off (`runs/21_release_run.rst`).
+**Release 1.2, not signed off yet.** Its release layout was built on 8
+threads from record 22's routed database with the ECO round of b59a164
+(`runs/23_release_1_2_eco_budgets.rst`). `signoff run
+signoff/trento_cse.toml` on it, and the same with `--release`, fail at one
+item alone: hold at FF, -0.3 ps in both modes at one pass-through data
+input (`pt_in_data[485]` into `u_passthru.stage1_data[485]`). Every other
+check passed, clock-pin slew at TT (58.6 ps at most, against 60), DRC,
+LVS, routing, gate-level simulation, equivalence and record among them.
+The miss stands in `signoff/pending` with its figure and what is known of
+its cause: the ECO round left that input alone on the finish stage's
+extraction, and after the round's route its net's load read a third lower.
+The release before it, 1.1 at 6020a72, is signed off
+(`runs/21_release_run.rst`).
 
 Release 1.2 is one layout for two changes. The half-open table's scrubber
 no longer delays a segment: a scrub read waits while a segment is offered,
@@ -38,39 +38,46 @@ release 1.0's routed database as an ECO; its scripts, configuration and
 patches stay in `eco/`, outside the build and CI, and run at 6020a72.
 Release 1.0 is at 5ce5dc9 (`runs/19_release_run.rst`).
 
+The flow's ECO round times input budgets as sign-off does: the SDC takes
+the inputs' reference register at the mean clock arrival of every corner
+that a session loads, so the flow's two-corner sessions and sign-off's
+one-corner sessions take different registers, 4.8 ps apart at FF on record
+22's layout. The round charges that difference to every hold path from an
+input port and gives each such path under 5 ps a delay cell. It also sizes
+up any clock leaf whose loads see more than 73 ps of slew at SS.
+
 What is open is listed under "Open items"; the main one is the hold miss
 above.
 
 ## Targets and results
 
-Figures of release 1.2 come from record 22: the sign-off run of its final
-database and the own checks that ran on it. Timing is on sign-off's
-extraction with the SDC's 5% OCV derates and uncertainty, and rests on the
-typical-only fakeram views derated by 10%. Release 1.1's full table, all
-targets met, is in `runs/21_release_run.rst`.
+Figures of release 1.2 come from record 23: the sign-off run of its release
+layout (the run with `--record`; the `--release` run gave the same figures)
+and the own checks that ran on it. Timing is on sign-off's extraction with
+the SDC's 5% OCV derates and uncertainty, and rests on the typical-only
+fakeram views derated by 10%. Release 1.1's full table, all targets met, is
+in `runs/21_release_run.rst`.
 
 | Target | Limit | Release 1.2 | From |
 |---|---|---|---|
-| Setup, func | 0 ps | +9.2 ps at SS, +130.7 at TT, +181.4 at FF | sign-off run |
-| Hold, func and shift | 0 ps | +2.1 ps at SS, +0.9 at TT; **-3.1 ps at FF, not met** (13 pass-through data inputs) | sign-off run |
-| Setup, shift | 0 ps | +525.9 ps at SS | sign-off run |
+| Setup, func | 0 ps | +10.1 ps at SS, +130.5 at TT, +181.3 at FF | sign-off run |
+| Hold, func and shift | 0 ps | +10.8 ps at SS, +5.0 at TT; **-0.3 ps at FF, not met** (1 pass-through data input) | sign-off run |
+| Setup, shift | 0 ps | +526.4 ps at SS | sign-off run |
 | SYN to SYN-ACK latency, IPv4 | 32 cycles | 31, also for 5,000 lone SYNs while the scrubber walks | sign-off run, bench run `latency` |
 | IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
 | IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
 | Scrubber and segments | a segment never waits for the scrubber | no segment output differs in 1,000,000 cycles with and without a walk | `make scrub-delay` |
-| `scan_out` outside shift | 0, known, from the first cycle after each reset | 0 and known at every sample | `make four-state-final` |
-| Scan chains | every chain shifts | 8 of 8 chains shift clean | `make scan-shift` |
-| SLVT share, outline | 25%, 1.3 to 1 | 1.33% (923 of 69,565), 1.2987 to 1 | `make check-cells` |
+| Clock-pin slew at TT | 60 ps at every pin of the tree | 58.6 ps at most (`engine_message[675]`) | sign-off run |
 | DRC, LVS, routing | none beyond a stock block's | passed | sign-off run |
 | Slew and capacitance | Liberty's | met | sign-off run |
-| Clock-pin slew at TT | 60 ps at every pin of the tree | **60.8 ps on 6 of 12,650 pins, not met** (worst `engine_message[149]`) | sign-off run |
-| Cells | 100,000 (planned 50,000) | 69,565 placed (56,337 after synthesis) | flow |
+| Cells | 100,000 (planned 50,000) | 69,606 placed (56,329 after synthesis) | sign-off run |
 | Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off run |
-
-The clock-tree and IR checks, the hand-off, `signoff run --release` and
-`--record` were not run on this database, and `runs/signoff.csv` still
-holds release 1.1's figures.
+| `scan_out` outside shift | 0, known, from the first cycle after each reset | 0 and known at every sample | `make four-state-final` |
+| Scan chains | every chain shifts | 8 of 8 chains shift clean | `make scan-shift` |
+| SLVT share, outline | 25%, 1.3 to 1 | 1.33% (923 of 69,606), 1.2987 to 1 | `make check-cells` |
+| Clock tree | port registers within 5% of the period of the mean arrival, LVT, 60 ps of slew at TT | passed; core_clk insertion 264.6 to 336.0 ps at SS (mean 304.1); the port registers' spread, 63.3 ps at SS and 42.7 at FF, misses the check's 30 ps aim | `make check-clock-tree` |
+| IR drop at 1.25 times the workload | 3% | 1.31% VDD, 1.19% VSS (1.04% and 0.95% at the workload) | `make check-ir` |
 
 ## Building and testing
 
@@ -85,8 +92,8 @@ scrubber check of the half-open table with its planted fault (`make
 scrub-delay`, below), the flow through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and
-the floorplan and scan target check with its planted faults. It takes about
-25 minutes on 15 cores.
+the floorplan and scan target check with its planted faults. It took 37
+minutes on 7 cores of this machine (on b59a164, beside a layout run).
 
 Stages of the flow, each saving a database under `build/flow/` and rerun
 when the content of its inputs changes:
@@ -140,12 +147,16 @@ platform of OpenROAD-flow-scripts in `/opt/orfs/flow/platforms/asap7`.
 The RTL is frozen at commit 7cec3fb: the files that `design.json` lists and
 the macro models in `macros/`. From then on a change to them needs a reason
 from a report, a review finding or a failing test, named in its commit
-message. One such change has landed since: f74475a registers the SipHash
+message. Two such changes have landed since: f74475a registers the SipHash
 engine's step decode a cycle ahead, in copies per lane, where record 11's
-sign-off found its worst setup path (`runs/11_route_and_signoff.rst`). The bench's line and branch coverage over all nine runs is part of
-CI (`signoff run --only ...,coverage,...`) and stands at 100% of lines (892)
-and 99.7% of branches (327 of 328) in the CI run on 5b843b3. The branch left
-is the saturation of a 32-bit event counter, which takes 2^32 events.
+sign-off found its worst setup path (`runs/11_route_and_signoff.rst`), and
+95bf597 holds the half-open table's scrub reads while a segment is near,
+since the locked testbench's latency run saw a lone SYN take 33 cycles while
+the scrubber walked (`runs/22_release_1_2.rst`). The bench's line and branch
+coverage over all nine runs is part of CI (`signoff run --only
+...,coverage,...`) and stands at 100% of lines (914) and 99.7% of branches
+(321 of 322) in record 23's release run. The branch left is the saturation
+of a 32-bit event counter, which takes 2^32 events.
 
 ## Layout of the repository
 
@@ -178,10 +189,16 @@ is the saturation of a 32-bit event counter, which takes 2^32 events.
   traced. `make scrub-delay` shows that the scrubber changes no segment's
   timing on a table whose entries do not expire.
 
-- The hold miss of release 1.2 at FF (-3.1 ps, 13 pass-through data
-  inputs, `signoff/pending`): the flow's ECO round on sign-off's
-  parasitics sees no violation there, so the disagreement between the
-  flow's timing and sign-off's must be found before a repair can run.
+- The hold miss of release 1.2 at FF (-0.3 ps at `pt_in_data[485]`,
+  `signoff/pending`). The ECO round judges every input's hold with
+  sign-off's reference register, but on the extraction from before its own
+  route, and after that route one input's net read a third lighter than
+  before. A second round on sign-off's parasitics, which `make final` runs
+  when they are newer than the database, has not run; why the net's load
+  fell was not traced.
+- The ECO round corrects input paths for sign-off's reference register and
+  holds them to a 5 ps floor, but not output ports, whose hold it cannot
+  buffer; their hold passed at sign-off.
 - In release 1.0's layout the ECO round's route stopped once on DRT-1231 at a flop pin that the
   round does not change (`u_parser.g_stage[2].held[724]/SE`, at
   (143.4, 36.7) um; within 1 um of it the round's database holds the
