@@ -450,9 +450,8 @@ runs to its end.
 
 Where operations meet on one set
   Two operations on one set take effect in the order in which the result stage
-  takes their hashes. That is the order in which they finished, except that
-  hashes held while the back end is stopped are taken round-robin, so their
-  order is free. A read of a set with a write still pending waits for that
+  takes their hashes. That order is free, since finished hashes are taken
+  round-robin. A read of a set with a write still pending waits for that
   write, so two SYNs of one set never take the same way, and an ACK always sees
   the entry of a SYN taken before it.
 
@@ -755,7 +754,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - Two operations on one half-open set
-     - In the order the result stage takes them (see the half-open table)
+     - In the order the result stage takes them, which is free (see the half-open table)
    * - A pop and a return of an ID in one cycle
      - Both take effect. A returned ID goes behind every ID already in the ring
    * - A return into a full ring
