@@ -516,12 +516,12 @@ Planted faults
 ``make handoff-faults`` plants one fault in a copy of each view, runs the
 view's own read-back on it, and fails unless every read-back fails with the
 expected message. ``make signoff`` does not run it, so its figures are not
-generated. They come from ``make eco-handoff-faults`` on release 1.1's
-hand-off of the release run of 6020a72 (run record *The release run of
-release 1.1 (6020a72)*), where all eight were caught, and where the
-comparison of release 1.1's LEF with release 1.0's failed on the planted LEF
-as well. Release 1.0's ``make handoff-faults`` in its own release run caught
-the same eight, on 5,172 and 5,168 slacks.
+generated. On release 1.2's hand-off (run record *Release 1.2 signed off: a
+second ECO round on sign-off's parasitics*) it caught all eight, the
+functional SDC's fault on 596 of 5,156 slacks and the model's on 1 of
+5,152. Release 1.1's ``make eco-handoff-faults`` (run record *The release
+run of release 1.1 (6020a72)*) and release 1.0's ``make handoff-faults``
+in its own release run caught the same eight.
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +540,9 @@ the same eight, on 5,172 and 5,168 slacks.
    * - Bump map with one bump moved 5 um
      - the bump table in these notes differs
    * - Functional SS SDC with one input budget 5 ps late
-     - 596 of 5,156 slacks beyond 0.01 ps, worst -5.001 ps
+     - 596 of 5,156 slacks beyond 0.01 ps, worst -5.000 ps
    * - Shift SS SDC built with the kit's sequential views
-     - core_clk mean 302.68 ps against sign-off's 295.32 ps
+     - core_clk mean 312.99 ps against sign-off's 304.12 ps
    * - SS model with one setup check 2 ps larger (``ahb_hready``)
      - 1 of 5,152 slacks beyond 1.0 ps, worst -2.000 ps
 
@@ -650,14 +650,10 @@ Bump map
 Known limits
 ------------
 
-The generated figures of these notes are those of release 1.1, whose
-sign-off verdict in the release run of 6020a72 is SIGNOFF PASS, and so is
-``signoff run --release`` on the same results. Release 1.2 builds the same
-``scan_out`` gates in the scan stitch and is not signed off yet: on its
-release layout, hold slack at FF is -0.3 ps at one pass-through data input,
-``pt_in_data[485]`` (run record *Release 1.2 again: the ECO round times
-input budgets as sign-off does, and sizes slow clock leaves*), and every
-other sign-off item passed. Any item that did not pass would be
+The generated figures of these notes are those of release 1.2, whose
+sign-off verdict on its release layout is SIGNOFF PASS, and so is ``signoff
+run --release`` on the same results (run record *Release 1.2 signed off: a
+second ECO round on sign-off's parasitics*). Any item that did not pass would be
 listed below in sign-off's own words, together with the slew bar of the
 project's clock-tree check.
 
@@ -667,13 +663,13 @@ project's clock-tree check.
 
 Beyond those, the release has these limits.
 
-- The pass-through side inputs hold the least hold slack, +2.1 ps at FF at
-  ``pt_in_side[55]`` (+10.4 ps at SS, at ``pt_in_side[60]``; release 1.0:
-  +2.0 and +8.3 ps), since their registers hang on the
-  latest branch of the clock tree: the port registers lie up to 38.4 ps
-  from the mean clock arrival at SS, inside the 45.45 ps bar but over the
-  35 ps aim. A top that delivers these inputs earlier than the SDC's
-  minimum input delay takes that slack away.
+- The thinnest hold slack at FF is +4.5 ps, inside the block (into the
+  write data of a hand-off queue SRAM); of the inputs, the pass-through side
+  input ``pt_in_side[18]`` holds the least, +4.8 ps at FF and +12.1 ps at
+  SS. The pass-through registers hang on the latest branch of the clock
+  tree: the port registers lie up to 32.0 ps from the mean clock arrival at
+  SS, inside the 45.45 ps bar. A top that delivers these inputs earlier
+  than the SDC's minimum input delay takes that slack away.
 - Every SRAM figure, and the power and IR drop that rest on it, is an estimate
   (see "SRAM views").
 - The IR drop is static, with ideal supplies at the bump pads. No dynamic

@@ -388,6 +388,14 @@ are estimates.
      - 0 (ECO)
      - 0
      - 9,916 cells
+   * - `Release 1.2 signed off <24_release_1_2_second_round.rst>`_, second ECO round (09e8c1b) on record 23's layout
+     - final database; SIGNOFF PASS, and with ``--release``; clock-pin slew at TT 57.9 ps
+     - +10.1
+     - 0
+     - +4.5 (FF), +12.1 (SS)
+     - 0 (ECO)
+     - 0
+     - 9,916 cells
 
 The flow that CI runs, ``make flow-ci`` from synthesis through global
 placement, took 504 s on 8 threads from an empty build folder, with a peak of
@@ -396,10 +404,11 @@ placement, took 504 s on 8 threads from an empty build folder, with a peak of
 ``signoff.csv`` holds the main figures of a full sign-off run of each
 configuration, as ``signoff run CONFIGURATION --record`` wrote them, and the
 sign-off check ``record`` holds later runs to them. The rows of trento_cse
-were recorded on the build of the release run of 5ce5dc9 (run record *The
-ECO route in a new session after DRT-1231, and the release run of
-5ce5dc9*), and those of trento_cse-scan_out on the ECO's first run on that
-build (run record *The scan_out ECO of release 1.1 on release 1.0's routed
-database*). ``--record`` of both configurations on the results of the
-release run of 6020a72 (run record *The release run of release 1.1
-(6020a72)*) wrote the same file again, byte for byte.
+were recorded on release 1.2's release layout (run record *Release 1.2
+signed off: a second ECO round on sign-off's parasitics*), in a
+``--record`` run of its own beside the ``--release`` run; both passed. The
+rows of trento_cse-scan_out, release 1.1's ECO configuration, were recorded
+on the ECO's first run on release 1.0's build (run record *The scan_out ECO
+of release 1.1 on release 1.0's routed database*), and ``--record`` of that
+configuration on the results of the release run of 6020a72 (run record *The
+release run of release 1.1 (6020a72)*) wrote its rows again, byte for byte.

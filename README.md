@@ -11,21 +11,21 @@ receive DMA bus passes through the block in two register stages. The block is
 hardened flat in ASAP7 at 1.1 GHz, with eight SRAM macros and four SipHash
 engines (`NUM_ENGINES`, set from the first synthesis).
 
-![Routed trento_cse of release 1.2 (record 23), cells in grey, the eight SRAMs named](runs/23_final.png)
+![Routed trento_cse of release 1.2 (record 24), cells in grey, the eight SRAMs named](runs/24_final.png)
 
-**Release 1.2, not signed off yet.** Its release layout was built on 8
-threads from record 22's routed database with the ECO round of b59a164
-(`runs/23_release_1_2_eco_budgets.rst`). `signoff run
-signoff/trento_cse.toml` on it, and the same with `--release`, fail at one
-item alone: hold at FF, -0.3 ps in both modes at one pass-through data
-input (`pt_in_data[485]` into `u_passthru.stage1_data[485]`). Every other
-check passed, clock-pin slew at TT (58.6 ps at most, against 60), DRC,
-LVS, routing, gate-level simulation, equivalence and record among them.
-The miss stands in `signoff/pending` with its figure and what is known of
-its cause: the ECO round left that input alone on the finish stage's
-extraction, and after the round's route its net's load read a third lower.
-The release before it, 1.1 at 6020a72, is signed off
-(`runs/21_release_run.rst`).
+**Release 1.2 is signed off.** `signoff run signoff/trento_cse.toml` on its
+release layout ends SIGNOFF PASS with 29 items passed (record 24,
+`runs/24_release_1_2_second_round.rst`), and so does the same command with
+`--release` (29 passed) and with `--record` in a run of its own, whose
+figures `runs/signoff.csv` now holds. The layout is what `make signoff` gives
+when run twice: the first call lays the block out, runs the ECO round on the
+flow's own extraction and signs off, and the second runs the round again
+on sign-off's parasitics of that layout, then signs off again. The first
+call's sign-off (record 23) failed at hold at FF, -0.3 ps at one
+pass-through data input whose net read lighter after the round's route
+than before it; the second round gave that input a delay cell. Record 24's
+second round ran at 09e8c1b on 8 threads on a copy of record 23's build.
+Release 1.1, at 6020a72, is signed off too (`runs/21_release_run.rst`).
 
 Release 1.2 is one layout for two changes. The half-open table's scrubber
 no longer delays a segment: a scrub read waits while a segment is offered,
@@ -46,37 +46,35 @@ one-corner sessions take different registers, 4.8 ps apart at FF on record
 input port and gives each such path under 5 ps a delay cell. It also sizes
 up any clock leaf whose loads see more than 73 ps of slew at SS.
 
-What is open is listed under "Open items"; the main one is the hold miss
-above.
+What is open is listed under "Open items".
 
 ## Targets and results
 
-Figures of release 1.2 come from record 23: the sign-off run of its release
-layout (the run with `--record`; the `--release` run gave the same figures)
-and the own checks that ran on it. Timing is on sign-off's extraction with
+Figures of release 1.2 come from record 24: the sign-off run of its release
+layout and the own checks that ran on it. Timing is on sign-off's extraction with
 the SDC's 5% OCV derates and uncertainty, and rests on the typical-only
 fakeram views derated by 10%. Release 1.1's full table, all targets met, is
 in `runs/21_release_run.rst`.
 
 | Target | Limit | Release 1.2 | From |
 |---|---|---|---|
-| Setup, func | 0 ps | +10.1 ps at SS, +130.5 at TT, +181.3 at FF | sign-off run |
-| Hold, func and shift | 0 ps | +10.8 ps at SS, +5.0 at TT; **-0.3 ps at FF, not met** (1 pass-through data input) | sign-off run |
-| Setup, shift | 0 ps | +526.4 ps at SS | sign-off run |
+| Setup, func | 0 ps | +10.1 ps at SS, +130.5 at TT, +181.6 at FF | sign-off run |
+| Hold, func and shift | 0 ps | +12.1 ps at SS, +9.7 at TT, +4.5 at FF | sign-off run |
+| Setup, shift | 0 ps | +526.3 ps at SS | sign-off run |
 | SYN to SYN-ACK latency, IPv4 | 32 cycles | 31, also for 5,000 lone SYNs while the scrubber walks | sign-off run, bench run `latency` |
 | IPv4 rate, scaled to six engines | 4 cycles | 3.67 (5.50 at four engines) | sign-off run, bench run `workload` |
 | IPv6 rate, scaled to six engines | 6 cycles | 5.67 (8.51 at four engines) | sign-off run, bench run `workload` |
 | Scrubber and segments | a segment never waits for the scrubber | no segment output differs in 1,000,000 cycles with and without a walk | `make scrub-delay` |
-| Clock-pin slew at TT | 60 ps at every pin of the tree | 58.6 ps at most (`engine_message[675]`) | sign-off run |
+| Clock-pin slew at TT | 60 ps at every pin of the tree | 57.9 ps at most (`engine_message[149]`) | sign-off run |
 | DRC, LVS, routing | none beyond a stock block's | passed | sign-off run |
 | Slew and capacitance | Liberty's | met | sign-off run |
-| Cells | 100,000 (planned 50,000) | 69,606 placed (56,329 after synthesis) | sign-off run |
+| Cells | 100,000 (planned 50,000) | 69,607 placed (56,329 after synthesis) | sign-off run |
 | Coverage | 90% lines and branches | 100% lines (914), 99.7% branches (321 of 322) | sign-off run |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | sign-off run |
 | `scan_out` outside shift | 0, known, from the first cycle after each reset | 0 and known at every sample | `make four-state-final` |
 | Scan chains | every chain shifts | 8 of 8 chains shift clean | `make scan-shift` |
-| SLVT share, outline | 25%, 1.3 to 1 | 1.33% (923 of 69,606), 1.2987 to 1 | `make check-cells` |
-| Clock tree | port registers within 5% of the period of the mean arrival, LVT, 60 ps of slew at TT | passed; core_clk insertion 264.6 to 336.0 ps at SS (mean 304.1); the port registers' spread, 63.3 ps at SS and 42.7 at FF, misses the check's 30 ps aim | `make check-clock-tree` |
+| SLVT share, outline | 25%, 1.3 to 1 | 1.33% (923 of 69,607), 1.2987 to 1 | `make check-cells` |
+| Clock tree | port registers within 5% of the period of the mean arrival, LVT, 60 ps of slew at TT | passed; core_clk insertion 264.6 to 336.1 ps at SS (mean 304.1); the port registers' spread, 63.5 ps at SS and 42.7 at FF, misses the check's 30 ps aim | `make check-clock-tree` |
 | IR drop at 1.25 times the workload | 3% | 1.31% VDD, 1.19% VSS (1.04% and 0.95% at the workload) | `make check-ir` |
 
 ## Building and testing
@@ -155,7 +153,7 @@ since the locked testbench's latency run saw a lone SYN take 33 cycles while
 the scrubber walked (`runs/22_release_1_2.rst`). The bench's line and branch
 coverage over all nine runs is part of CI (`signoff run --only
 ...,coverage,...`) and stands at 100% of lines (914) and 99.7% of branches
-(321 of 322) in record 23's release run. The branch left is the saturation
+(321 of 322) in record 24's sign-off run. The branch left is the saturation
 of a 32-bit event counter, which takes 2^32 events.
 
 ## Layout of the repository
@@ -189,13 +187,16 @@ of a 32-bit event counter, which takes 2^32 events.
   traced. `make scrub-delay` shows that the scrubber changes no segment's
   timing on a table whose entries do not expire.
 
-- The hold miss of release 1.2 at FF (-0.3 ps at `pt_in_data[485]`,
-  `signoff/pending`). The ECO round judges every input's hold with
-  sign-off's reference register, but on the extraction from before its own
-  route, and after that route one input's net read a third lighter than
-  before. A second round on sign-off's parasitics, which `make final` runs
-  when they are newer than the database, has not run; why the net's load
-  fell was not traced.
+- The ECO round judges every input's hold with sign-off's reference
+  register, but on the extraction from before its own route, so one call
+  of `make signoff` can end with a hold miss that only a second call, whose
+  round reads sign-off's parasitics, mends. Release 1.2 took two calls: on
+  record 23's layout one input's net read a third lighter after the round's
+  route (-0.3 ps at FF at sign-off), and why its load fell was not traced.
+  The second round also found one clock leaf over its slew limit on
+  sign-off's extraction that the flow's had read under it, and three leaves
+  over it at their largest size (73.5 to 76.8 ps at SS), whose pins sign-off
+  reads within 60 ps at TT (record 24).
 - The ECO round corrects input paths for sign-off's reference register and
   holds them to a 5 ps floor, but not output ports, whose hold it cannot
   buffer; their hold passed at sign-off.
@@ -217,12 +218,13 @@ of a 32-bit event counter, which takes 2^32 events.
   margin (654 buffers).
 - The ECO round's global route charges the kept wires (record 16), but its
   zero overflow says nothing about crowding inside a GCell.
-- The port registers lie up to 38.4 ps from the mean clock arrival at SS,
-  inside the 45.45 ps bar but over the aim of 35 ps. The latest are the
-  pass-through side registers in the north-east, whose branch is slower
-  at every level from level 3 down (41 ps over the branch of
-  `stage1_side[28]`, record 18); the tree places no delay to balance
-  branches. The same registers hold the thinnest hold slack.
+- The port registers lie up to 32.0 ps from the mean clock arrival at SS
+  (record 24), inside the 45.45 ps bar, and spread over 63.5 ps, against the
+  clock-tree check's aim of 30 ps. The latest are pass-through registers
+  (`u_passthru.stage1_data[429]` at SS); the tree places no delay to
+  balance branches. The pass-through inputs hold the thinnest input hold
+  slack, +4.8 ps at FF at `pt_in_side[18]`, which the ECO round's 5 ps
+  floor holds them to on the flow's reckoning.
 - The clock-tree check and the flow read the kit's clock-gate views, whose
   enabled arc carries a condition on the test enable. In shift mode the
   timer then passes no clock through the gates, so the check's shift-mode
