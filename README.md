@@ -90,8 +90,8 @@ scrubber check of the half-open table with its planted fault (`make
 scrub-delay`, below), the flow through global placement (which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and
-the floorplan and scan target check with its planted faults. It took 37
-minutes on 7 cores of this machine (on b59a164, beside a layout run).
+the floorplan and scan target check with its planted faults. It took 29
+minutes on this machine, from a clean clone of 1ce8592 with an empty HOME.
 
 Stages of the flow, each saving a database under `build/flow/` and rerun
 when the content of its inputs changes:
