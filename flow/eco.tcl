@@ -218,22 +218,29 @@ proc signoff_input_offsets {} {
 }
 set input_offsets [signoff_input_offsets]
 
-# A path from an input port counts as missing below this floor, not below
-# 0. In record 23's first round the repair left u_passthru.stage1_side[44]
-# at or over 0 with sign-off's offsets on placement estimates of its changed
-# nets, and after routing sign-off read -0.09 ps at FF there, while 11 more
-# pass-through inputs ended within 2 ps. These paths have hundreds of ps of
-# setup slack, and a delay cell on each costs only its own two nets.
+# A round repairs every path from an input port that holds less than this
+# floor with sign-off's offsets, not only those under 0. It judges them on
+# placement estimates of the nets that it changes and before its route,
+# whose new wires change the coupling of nets that it leaves alone. These
+# paths have hundreds of ps of setup slack, and a delay cell on each costs
+# only its own two nets.
 set input_hold_floor_ps 5
 
-# Hold endpoints that miss at some corner with sign-off's input offsets:
-# {pin shortfall_ps}, with the margin, the largest shortfall of each pin.
-# Output ports are passed over, since their nets have no flop pin to buffer.
-proc signoff_hold_endpoints {margin_ps} {
+# A round starts for an input path only below this trigger, which stands
+# for sign-off's bar of 0 with a guard for the difference between the
+# flow's extraction and sign-off's. With the floor as the trigger, each
+# round's route, which moves input paths by a few ps, would start another.
+set input_hold_trigger_ps 1
+
+# Hold endpoints that miss at some corner with sign-off's input offsets,
+# paths from input ports counting as missing below floor_ps: {pin
+# shortfall_ps}, with the margin, the largest shortfall of each pin. Output
+# ports are passed over, since their nets have no flop pin to buffer.
+proc signoff_hold_endpoints {margin_ps floor_ps} {
   set reach 0.0
   dict for {clock corners} $::input_offsets {
     dict for {corner offset} $corners {
-      set reach [expr {max($reach, $offset + $::input_hold_floor_ps)}]
+      set reach [expr {max($reach, $offset + $floor_ps)}]
     }
   }
   set short [dict create]
@@ -249,7 +256,7 @@ proc signoff_hold_endpoints {margin_ps} {
         if {[dict exists $::input_offsets $clock $corner]} {
           set slack [expr {$slack - [dict get $::input_offsets $clock $corner]}]
         }
-        set slack [expr {$slack - $::input_hold_floor_ps}]
+        set slack [expr {$slack - $floor_ps}]
       }
       if {$slack >= 0} continue
       set name [sta::get_full_name $pin]
@@ -260,8 +267,10 @@ proc signoff_hold_endpoints {margin_ps} {
   }
   dict values $short
 }
-set port_hold_misses [llength [signoff_hold_endpoints 0]]
-puts "eco: $port_hold_misses hold endpoints miss with sign-off's input offsets (inputs under $input_hold_floor_ps ps)"
+set port_hold_misses [llength [signoff_hold_endpoints 0 $input_hold_trigger_ps]]
+puts "eco: $port_hold_misses hold endpoints miss with sign-off's input offsets (inputs under $input_hold_trigger_ps ps)"
+set under_floor [llength [signoff_hold_endpoints 0 $input_hold_floor_ps]]
+puts "eco: $under_floor hold endpoints miss with sign-off's input offsets (inputs under $input_hold_floor_ps ps)"
 
 # Figures before the repair
 report_stage eco_start
@@ -272,9 +281,17 @@ lassign [corner_slack ff min] fast_hold_wns
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
 
-# Nets that the detailed route left in violation, which the route stage
-# stops after a fixed count of passes. Their wires go with the changed nets'.
-set violation_nets [route_violation_nets $out/reports/drt_drc.rpt]
+# Nets that the route which laid this database's wires left in violation.
+# That route is an earlier ECO round's when one has routed since the route
+# stage, which stops after a fixed count of passes, and the route stage's
+# otherwise. Their wires go with the changed nets'.
+set drc_report $out/reports/drt_drc.rpt
+if {[file exists $out/eco_route.odb] &&
+    (![file exists $out/route.odb] || [file mtime $out/eco_route.odb] >= [file mtime $out/route.odb])} {
+  set drc_report $out/reports/eco_drc.rpt
+}
+set violation_nets [route_violation_nets $drc_report]
+puts "eco: routing violations read from $drc_report"
 puts "eco: [llength $violation_nets] nets in routing violations: [join $violation_nets { }]"
 
 if {min($setup_wns, $slow_hold_wns, $fast_hold_wns) >= 0 && !$electrical && ![llength $violation_nets] && !$port_buffers &&
@@ -329,7 +346,7 @@ repair_timing -hold -hold_margin $hold_margin_ps -setup_margin [dict get $hold_s
 proc mend_hold_endpoints {setup_reserve_ps} {
   set added 0
   for {set round 1} {$round <= 4} {incr round} {
-    set endpoints [signoff_hold_endpoints $::hold_margin_ps]
+    set endpoints [signoff_hold_endpoints $::hold_margin_ps $::input_hold_floor_ps]
     set count 0
     foreach endpoint $endpoints {
       lassign $endpoint pin short
@@ -349,7 +366,7 @@ proc mend_hold_endpoints {setup_reserve_ps} {
   return $added
 }
 set mended [mend_hold_endpoints [dict get $hold_setup_margin_ps_by_stage eco]]
-set unmended [signoff_hold_endpoints 0]
+set unmended [signoff_hold_endpoints 0 $input_hold_floor_ps]
 puts "eco: [llength $unmended] hold endpoints still miss with sign-off's input offsets after the repair"
 foreach entry $unmended {
   lassign $entry pin short

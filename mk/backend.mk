@@ -64,11 +64,24 @@ $(FLOW)/finish.odb: $(STAMPS)/finish.sha
 	$(call BACKEND,finish,finish)
 	$(STREAM)
 
-# ECO round on final.odb, in two sessions: timing repair and legalization
-# write eco_repair.odb, which the second routes, fills and hands off. It runs
+# ECO rounds on final.odb. A round has two sessions: timing repair and
+# legalization write eco_repair.odb, which the second routes, fills and
+# hands off as a new final.odb with its extraction. The first session
+# writes no eco_repair.odb when it finds nothing to change. The stage runs
 # again when the database or sign-off's parasitics change, and its stamp is
-# taken again afterwards, so that a round is not repeated on its own result.
-# The first session writes no eco_repair.odb when nothing fails.
+# taken again afterwards, so that it is not repeated on its own result.
+#
+# A round's route lays new wires beside nets that the round left alone,
+# and so changes their coupling: a path that the round judged within its
+# margins can miss after the route. The rounds therefore follow one
+# another, each on the extraction of the layout that the one before it
+# routed, until a round's first session finds nothing to change or
+# ECO_ROUNDS rounds have routed. A further round's changes are then left
+# undone and listed in its log, and sign-off judges the last layout.
+# reports/eco.txt holds the figures of the last layout on the flow's
+# extraction and the count of rounds; reports/eco_roundN.txt holds what
+# round N changed and its figures after its route.
+ECO_ROUNDS := 3
 ECO_INPUTS = $(FLOW)/final.odb $(wildcard build/signoff/trento_cse/parasitics/*.spef) flow/eco.tcl \
 	flow/eco_route.tcl flow/chains.tcl flow/stream_gds.py $(BACKEND_COMMON)
 
@@ -76,21 +89,40 @@ $(STAMPS)/eco.sha: $(FLOW)/finish.odb FORCE
 	@$(STAMP) $(ECO_INPUTS)
 
 #
-# The routing session ends with status 3 when the detailed router found a pin
+# A routing session ends with status 3 when the detailed router found a pin
 # without access (DRT-1231); the next session, a new process, starts again
-# from eco_repair.odb with that net's wires off (flow/eco_route.tcl). The
-# sessions after the first log to eco_route_2 and eco_route_3.
+# from eco_repair.odb with that net's wires off (flow/eco_route.tcl). Round
+# 1 logs to eco and eco_route, round N from the second on to eco_roundN and
+# eco_roundN_route, and a routing session after a round's first adds _2 or
+# _3 to its name.
 $(FLOW)/reports/eco.txt: $(STAMPS)/eco.sha
-	rm -f $(FLOW)/eco_route_dropped.txt
-	$(call BACKEND,eco,eco)
-	if [ -f $(FLOW)/eco_repair.odb ]; then \
-	  status=0; $(call BACKEND,eco_route,eco_route) || status=$$?; \
+	rm -f $(FLOW)/reports/eco_round*.txt $(LOGS)/eco_round*
+	round=1; \
+	while :; do \
+	  name=eco; [ $$round -eq 1 ] || name=eco_round$$round; \
+	  rm -f $(FLOW)/eco_route_dropped.txt; \
+	  $(call BACKEND,$$name,eco); \
+	  if [ ! -f $(FLOW)/eco_repair.odb ]; then \
+	    rounds="$$((round - 1)) routed; round $$round found nothing to change"; \
+	    break; \
+	  fi; \
+	  if [ $$round -gt $(ECO_ROUNDS) ]; then \
+	    rm -f $(FLOW)/eco_repair.odb; \
+	    rounds="$(ECO_ROUNDS) routed; round $$round would change what $(LOGS)/$$name.log lists, left undone"; \
+	    break; \
+	  fi; \
+	  status=0; $(call BACKEND,$${name}_route,eco_route) || status=$$?; \
 	  for session in 2 3; do \
 	    [ $$status -eq 3 ] || break; \
-	    status=0; $(call BACKEND,eco_route_$$session,eco_route) || status=$$?; \
+	    status=0; $(call BACKEND,$${name}_route_$$session,eco_route) || status=$$?; \
 	  done; \
-	  [ $$status -eq 0 ] && $(STREAM); \
-	fi
+	  [ $$status -eq 0 ]; \
+	  $(STREAM); \
+	  cp $(FLOW)/reports/eco.txt $(FLOW)/reports/eco_round$$round.txt; \
+	  round=$$((round + 1)); \
+	done; \
+	echo "rounds        $$rounds" >> $(FLOW)/reports/eco.txt; \
+	echo "eco: $$rounds"
 	@flow/stamp.sh $(STAMPS)/eco.sha $(ECO_INPUTS)
 	touch $@
 

@@ -12,8 +12,9 @@ OWN_CHECKS := scan-shift four-state-final check-cells check-clock-tree check-ir
 
 .PHONY: signoff signoff-command own-checks own-check-faults $(OWN_CHECKS) scan-shift-fault check-faults
 
-# A failed ECO round leaves the finish stage's database in place, which the
-# command and the checks then judge, and the target still fails. The own
+# When the ECO stage fails, the command and the checks judge final.odb as
+# the stage left it (the finish stage's database, or that of the last round
+# whose route ended), and the target still fails. The own
 # checks start only once the command has ended, because the IR check takes
 # its power from the command's report of the same database. The hand-off
 # runs beside them and logs to build/logs/handoff.log.
@@ -21,7 +22,7 @@ SIGNOFF_LOGS := build/logs
 
 signoff: finish
 	mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(MAKE) final || { echo "ECO stage failed: sign-off judges the finish stage's database"; status=1; }; \
+	$(MAKE) final || { echo "ECO stage failed: sign-off judges final.odb as the stage left it"; status=1; }; \
 	$(MAKE) signoff-command || status=1; \
 	$(MAKE) handoff > $(SIGNOFF_LOGS)/handoff.log 2>&1 & handoff=$$!; \
 	$(MAKE) own-checks || status=1; \
