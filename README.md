@@ -17,14 +17,14 @@ engines (`NUM_ENGINES`, set from the first synthesis).
 release layout ends SIGNOFF PASS with 29 items passed (record 24,
 `runs/24_release_1_2_second_round.rst`), and so does the same command with
 `--release` (29 passed) and with `--record` in a run of its own, whose
-figures `runs/signoff.csv` now holds. The layout is what `make signoff` gives
-when run twice: the first call lays the block out, runs the ECO round on the
-flow's own extraction and signs off, and the second runs the round again
-on sign-off's parasitics of that layout, then signs off again. The first
-call's sign-off (record 23) failed at hold at FF, -0.3 ps at one
-pass-through data input whose net read lighter after the round's route
-than before it; the second round gave that input a delay cell. Record 24's
-second round ran at 09e8c1b on 8 threads on a copy of record 23's build.
+figures `runs/signoff.csv` now holds. That layout came from two calls of
+`make signoff` at 09e8c1b, the second of which ran the ECO round again on
+sign-off's parasitics of the first call's layout (record 23); record 24's
+second round ran on 8 threads on a copy of record 23's build. The ECO stage
+now runs its rounds within one call, each on the extraction of the layout
+that the round before it routed (below). No full `make signoff` of this
+flow from a clean checkout has ended yet, so it is not yet shown that one
+call gives a layout that passes.
 Release 1.1, at 6020a72, is signed off too (`runs/21_release_run.rst`).
 
 Release 1.2 is one layout for two changes. The half-open table's scrubber
@@ -38,13 +38,21 @@ release 1.0's routed database as an ECO; its scripts, configuration and
 patches stay in `eco/`, outside the build and CI, and run at 6020a72.
 Release 1.0 is at 5ce5dc9 (`runs/19_release_run.rst`).
 
-The flow's ECO round times input budgets as sign-off does: the SDC takes
-the inputs' reference register at the mean clock arrival of every corner
-that a session loads, so the flow's two-corner sessions and sign-off's
-one-corner sessions take different registers, 4.8 ps apart at FF on record
-22's layout. The round charges that difference to every hold path from an
-input port and gives each such path under 5 ps a delay cell. It also sizes
-up any clock leaf whose loads see more than 73 ps of slew at SS.
+The flow's ECO stage repairs the routed database in rounds. A round times
+input budgets as sign-off does: the SDC takes the inputs' reference register
+at the mean clock arrival of every corner that a session loads, so the
+flow's two-corner sessions and sign-off's one-corner sessions take
+different registers, 4.8 ps apart at FF on record 22's layout. The round
+charges that difference to every hold path from an input port. It starts
+when such a path holds under 1 ps, or on any other miss, and then gives
+each such path under 5 ps a delay cell; it also sizes up any clock leaf
+whose loads see more than 73 ps of slew at SS. A round's route lays new
+wires beside nets that the round left alone and so changes their coupling,
+so each round reads the extraction of the layout that the one before it
+routed, and the rounds go on until one finds nothing to change. After
+three routed rounds a fourth round's changes are left undone and listed in
+its log, and sign-off judges the third round's layout. `reports/eco.txt`
+ends with the count of rounds.
 
 What is open is listed under "Open items".
 
@@ -187,16 +195,17 @@ of a 32-bit event counter, which takes 2^32 events.
   traced. `make scrub-delay` shows that the scrubber changes no segment's
   timing on a table whose entries do not expire.
 
-- The ECO round judges every input's hold with sign-off's reference
-  register, but on the extraction from before its own route, so one call
-  of `make signoff` can end with a hold miss that only a second call, whose
-  round reads sign-off's parasitics, mends. Release 1.2 took two calls: on
-  record 23's layout one input's net read a third lighter after the round's
-  route (-0.3 ps at FF at sign-off), and why its load fell was not traced.
-  The second round also found one clock leaf over its slew limit on
+- A round's route changes the coupling of nets that the round left alone,
+  by enough to take an input's hold from the round's 5 ps floor to under 0
+  at sign-off: on record 23's layout one input's net read a third lighter
+  after the round's route (-0.3 ps at FF at sign-off), and why its load
+  fell was not traced. The next round repairs such a path, but only three
+  rounds route, so a layout whose third round's route moves a path under 0
+  reaches sign-off with that miss.
+- Record 24's second round found one clock leaf over its slew limit on
   sign-off's extraction that the flow's had read under it, and three leaves
   over it at their largest size (73.5 to 76.8 ps at SS), whose pins sign-off
-  reads within 60 ps at TT (record 24).
+  reads within 60 ps at TT.
 - The ECO round corrects input paths for sign-off's reference register and
   holds them to a 5 ps floor, but not output ports, whose hold it cannot
   buffer; their hold passed at sign-off.
@@ -212,7 +221,8 @@ of a 32-bit event counter, which takes 2^32 events.
   kept the stopped call's shorts over the half-open ways through all 64
   passes (records 17 and 18); why the pin loses its access is not known.
 - The ECO round's detailed route runs its passes over the whole block, so
-  even 10 nets take 30 minutes and 33 GB.
+  even 10 nets take 30 minutes and 33 GB, and each further round costs as
+  much again.
 - Global route takes 35 minutes alone (record 21) and up to 68 minutes
   with other runs beside it (record 19), most of it hold repair at a 15 ps
   margin (654 buffers).
