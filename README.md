@@ -22,9 +22,10 @@ figures `runs/signoff.csv` now holds. That layout came from two calls of
 sign-off's parasitics of the first call's layout (record 23); record 24's
 second round ran on 8 threads on a copy of record 23's build. The ECO stage
 now runs its rounds within one call, each on the extraction of the layout
-that the round before it routed (below). No full `make signoff` of this
-flow from a clean checkout has ended yet, so it is not yet shown that one
-call gives a layout that passes.
+that the round before it routed (below). One `make signoff` from a clean
+checkout of f692b0f, on 8 threads, routed two rounds and its sign-off
+ended SIGNOFF PASS with 29 items passed (record 25); its own checks'
+verdicts are not in that record.
 Release 1.1, at 6020a72, is signed off too (`runs/21_release_run.rst`).
 
 Release 1.2 is one layout for two changes. The half-open table's scrubber
